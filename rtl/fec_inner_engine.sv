@@ -159,11 +159,11 @@ module fec_inner_engine
   logic [29:0]         b3_word;
   logic signed [5:0]   b3_channel;
   logic signed [5:0]   b3_channel_negated;  // -ch
-  logic signed [5:0]   b3_channel_rest;     // 1 - ch
+  logic signed [4:0]   b3_channel_rest;     // 1 - ch, low bits
   logic signed [5:0]   b3_limit_high;       // |a| - ch
   logic signed [5:0]   b3_limit_low;        // -|a| - ch
-  logic signed [5:0]   b3_apriori;
-  logic signed [5:0]   b3_apriori_negated;
+  logic signed [4:0]   b3_apriori;
+  logic signed [4:0]   b3_apriori_negated;
   logic                b3_apriori_negative;
 
   always_ff @(posedge clk) begin
@@ -175,11 +175,11 @@ module fec_inner_engine
     b3_word <= b2_word;
     b3_channel <= b2_channel_wide;
     b3_channel_negated <= -b2_channel_wide;
-    b3_channel_rest <= 6'sd1 - b2_channel_wide;
+    b3_channel_rest <= 5'(6'sd1 - b2_channel_wide);
     b3_limit_high <= b2_magnitude - b2_channel_wide;
     b3_limit_low <= -b2_magnitude - b2_channel_wide;
-    b3_apriori <= b2_apriori_wide;
-    b3_apriori_negated <= -b2_apriori_wide;
+    b3_apriori <= b2_apriori;
+    b3_apriori_negated <= 5'(-b2_apriori_wide);
     b3_apriori_negative <= b2_apriori[4];
   end
 
@@ -190,14 +190,14 @@ module fec_inner_engine
   logic signed [4:0]   beta;
   logic signed [5:0]   beta_wide;
   logic signed [5:0]   beta_sum;
-  logic signed [5:0]   beta_minus;
+  logic signed [4:0]   beta_minus;
   logic                beta_in_range;
   logic                beta_sum_negative;
   logic signed [4:0]   beta_next;
 
   assign beta_wide = 6'(beta);
   assign beta_sum = b3_channel + beta_wide;
-  assign beta_minus = b3_channel_rest + ~beta_wide;
+  assign beta_minus = b3_channel_rest + ~beta;
   assign beta_in_range = (beta_wide <= b3_limit_high) && (beta_wide >= b3_limit_low);
   assign beta_sum_negative = beta_wide < b3_channel_negated;
 

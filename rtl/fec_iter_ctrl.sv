@@ -74,7 +74,10 @@ module fec_iter_ctrl
   // FORMAT
   logic [4:0]  format;
   logic [3:0]  limit;
-  format_t     info;
+  format_t     selected;
+  logic [6:0]  tile_rows;
+  logic [5:0]  tile_columns;
+  logic [8:0]  tile_words;
   logic [2:0]  words_per_row;         // TC/6
   logic [8:0]  last_row_address;      // (R - 1) * TC/6
   logic [11:0] steps;
@@ -83,9 +86,7 @@ module fec_iter_ctrl
   logic [7:0]  lane_more_pruned;
   logic [8:0]  tile_base [8];
 
-  assign segment = info.segment;
-  assign pruned = info.pruned;
-  assign extra = info.extra;
+  assign selected = format_info(format);
   assign dec_format = format;
 
   // STEP POSITION
@@ -306,26 +307,31 @@ module fec_iter_ctrl
   // FORMAT CONSTANTS
   always_ff @(posedge clk) begin
     if (phase == SETUP && setup_count == 4'd0) begin
-      info <= format_info(format);
+      tile_rows <= selected.tile_rows;
+      tile_columns <= selected.tile_columns;
+      tile_words <= selected.tile_words;
+      segment <= selected.segment;
+      pruned <= selected.pruned;
+      extra <= selected.extra;
     end
     if (phase == SETUP && setup_count == 4'd1) begin
-      case (info.tile_columns)
+      case (tile_columns)
         6'd6: words_per_row <= 3'd1;
         6'd12: words_per_row <= 3'd2;
         default: words_per_row <= 3'd4;
       endcase
-      last_row_address <= 9'(({1'b0, info.tile_words, 3'b000}) - 13'(info.tile_columns / 6));
-      null_from_more <= info.segment - 12'(info.pruned) - 12'd1;
-      null_from_less <= info.segment - 12'(info.pruned);
+      last_row_address <= 9'(({1'b0, tile_words, 3'b000}) - 13'(tile_columns / 6));
+      null_from_more <= segment - 12'(pruned) - 12'd1;
+      null_from_less <= segment - 12'(pruned);
       for (int lane = 0; lane < 8; lane++) begin
-        lane_more_pruned[lane] <= 3'(lane) < info.extra;
-        tile_base[lane] <= 9'(lane * info.tile_words);
+        lane_more_pruned[lane] <= 3'(lane) < extra;
+        tile_base[lane] <= 9'(lane * tile_words);
       end
     end
   end
 
   always_comb begin
-    steps = outer_mode ? {1'b0, info.segment[11:1]} : info.segment;
+    steps = outer_mode ? {1'b0, segment[11:1]} : segment;
   end
 
   // FORWARD WALK
@@ -353,7 +359,7 @@ module fec_iter_ctrl
       if (walk_load) begin
         walk <= '0;
       end else if (walk_active) begin
-        walk <= advance(walk, outer_mode, info.tile_rows - 7'd1, words_per_row);
+        walk <= advance(walk, outer_mode, tile_rows - 7'd1, words_per_row);
       end
     end
   end
@@ -492,7 +498,7 @@ module fec_iter_ctrl
         reverse <= snapshot;
         reverse_count <= 5'd0;
       end else if (bwd_active) begin
-        reverse <= retreat(reverse, outer_mode, info.tile_rows - 7'd1, words_per_row, last_row_address);
+        reverse <= retreat(reverse, outer_mode, tile_rows - 7'd1, words_per_row, last_row_address);
         reverse_count <= reverse_count + 5'd1;
       end
     end

@@ -37,17 +37,14 @@ module fec_outer_engine
 
   // FORWARD INPUT
   // The word of a step triple arrives with its first step and is held for the other two.
-  logic [29:0]         held_word;
-  logic [29:0]         word_now;
+  logic [29:10]        held_word;
   logic [9:0]          pair_bits;
-
-  assign word_now = (fwd_pair == 2'd0) ? fwd_word : held_word;
 
   always_comb begin
     case (fwd_pair)
-      2'd0: pair_bits = word_now[9:0];
-      2'd1: pair_bits = word_now[19:10];
-      default: pair_bits = word_now[29:20];
+      2'd0: pair_bits = fwd_word[9:0];
+      2'd1: pair_bits = held_word[19:10];
+      default: pair_bits = held_word[29:20];
     endcase
   end
 
@@ -57,7 +54,7 @@ module fec_outer_engine
 
   always_ff @(posedge clk) begin
     if (fwd_valid && fwd_pair == 2'd0) begin
-      held_word <= fwd_word;
+      held_word <= fwd_word[29:10];
     end
     f1_valid <= fwd_valid & ~pass_start;
     f1_apriori0 <= pair_bits[4:0];
