@@ -28,10 +28,11 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 
 # FLOORPLAN
 # Outline and margins are derived in doc/floorplan.rst.
-export DIE_AREA = 0 0 2880 2147.04
-export CORE_AREA = 20.24 21.76 2859.36 2127.04
+export DIE_AREA = 0 0 2880 2253.12
+export CORE_AREA = 20.24 21.76 2859.36 2233.12
 export MACRO_PLACEMENT_TCL = $(KANAB_ROOT)/flow/floorplan.tcl
-export MACRO_PLACE_HALO = 10 10
+export SRAM_HALO = 10 10
+export MACRO_PLACE_HALO = $(SRAM_HALO)
 export POST_MACRO_PLACE_TCL = $(KANAB_ROOT)/flow/post_macro_place.tcl
 export TAPCELL_TCL = $(KANAB_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(KANAB_ROOT)/flow/pdn.tcl
@@ -49,8 +50,11 @@ export SRAM_TOP_OFFSET = 0.8
 export PRE_IO_PLACEMENT_TCL = $(KANAB_ROOT)/flow/pins.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
-export PLACE_DENSITY = 0.62
-export PRE_DETAIL_PLACE_TCL = $(KANAB_ROOT)/flow/padding.tcl
+# The bank registers are fixed beside their SRAM pins and the channels are
+# closed, so the band holds all other logic at a higher density.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(KANAB_ROOT)/flow/bank_registers.tcl
+export PLACE_DENSITY = 0.70
+export PRE_DETAIL_PLACE_TCL = $(KANAB_ROOT)/flow/detail_place.tcl
 
 # CLOCK TREE
 # The port budgets count from the tree's mean arrival, so the constraints are
