@@ -84,15 +84,9 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
 	cp $(SYNTH_NETLIST) $@
 	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts
-floorplan: $(FLOW_RESULTS)/1_2_yosys.v kit
-	$(FLOW_MAKE) floorplan
-
-place: $(FLOW_RESULTS)/1_2_yosys.v kit
-	$(FLOW_MAKE) place
-
-cts: $(FLOW_RESULTS)/1_2_yosys.v kit
-	$(FLOW_MAKE) cts
+.PHONY: floorplan place cts grt route finish
+floorplan place cts grt route finish: $(FLOW_RESULTS)/1_2_yosys.v kit
+	$(FLOW_MAKE) $@
 
 # The layout tool's database is its own, so later steps, checks and sign-off
 # take DEF.
