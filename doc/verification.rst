@@ -173,12 +173,24 @@ Cases
        31, 20 values replaced)
      - 5.0
      - decoded
+   * - 20
+     - descriptor with ``S[3] = 464`` and ``S[7] = 432``, on format 3 data
+     - 7.5
+     - decoded as format 3
+   * - 21
+     - all-zero descriptor on format 1 data, override enabled with format 1
+     - 7.5
+     - decoded as format 1
 
-Cases 15 to 19 are aimed at details that random frames never reach,
+Cases 15 to 21 are aimed at details that random frames never reach,
 because the decisions of random frames do not depend on them:
 
 - In case 15 the two formats agree at level 15 and two of the places where
   they differ carry 8 towards format 1, so the lower format leads by 32.
+  Case 20 does the same at level 14 for format 3 and the dropped format 7.
+  Both leading scores (496 and 464) have bit 6 set and the second score is
+  within 64 of them, so a compare that lost bit 6 of the stored best would
+  pick the later format.
 - The replaced values of cases 16, 17 and 19 are listed in
   ``make_cases.py``. We found them by a search with the model, run beside a
   copy of it in which one lane's arithmetic was altered (the outer saturation
@@ -202,7 +214,7 @@ Readings of the plan
 
 - An enabled override replaces the decision even when the descriptor is
   corrupt, so such a frame is decoded as the override format and is not
-  counted in ``DESC_ERRORS``. No case depends on this reading.
+  counted in ``DESC_ERRORS``. Case 21 depends on this reading.
 - A frame cut by ``dmd_sof`` during its descriptor counts as a partial frame,
   as it does during its data.
 - Decisions are 0 when ``L = 0``, so an information bit that no window
@@ -342,10 +354,12 @@ The runs are the ``plusargs`` entries of ``design.json``. Each takes
        decoded ones; corrupt descriptors (the model's two and one at
        amplitude 5); a correlation of exactly 384 on format 14; ties of 13
        and 22, 11 and 19, and the model's tie of 1 and 2; formats 1 and 2
-       within 32 (case 15); ``FORMAT`` without
-       ``ENABLE``; the override case and overrides to 0, 12, 28 and 31; frames
-       cut by ``dmd_sof`` after 3, 1, 40 and 1,300 beats, in the descriptor
-       and before and after the decision
+       within 32 (case 15), and formats 3 and 7 (case 20); ``FORMAT`` without
+       ``ENABLE``; the override case and overrides to 0, 12, 28 and 31; an
+       override on an all-zero descriptor (case 21); frames cut by
+       ``dmd_sof`` after 3, 1, 40 and 1,300 beats, in the descriptor and
+       before and after the decision; then 130 format 1 frames back to
+       back, so that the frame number in ``fs_addr[15:9]`` wraps at 128
    * - ``test=stalls``
      - random input gaps and ``fs_ready``; then ``fs_ready`` low from a
        frame's 10th word until the next frame has loaded and ``Q + 1,000``
@@ -404,6 +418,65 @@ The bench depends on these readings where ``interface.rst`` leaves a choice:
   frame's eighth beat, as the plan's figure of about 230 cycles says. A frame
   offered at once after a reset is therefore decided after the copy latency.
 
-Not covered: the wrap of the frame number at 128 and of the counters at
-65,536, an override together with a corrupt descriptor, and scan shift
-(``scan_en`` high), which has its own simulation.
+Not covered: the wrap of the counters at 65,536, which needs that many
+frames, and scan shift (``scan_en`` high), which has its own simulation.
+
+Coverage
+--------
+
+``signoff run signoff/kanab_fec.toml --only lock,design,coverage`` measures
+line and branch coverage over all twelve runs. With the cases and checks
+above every line (1,186) and every branch (435) of the RTL is reached. One
+point is excluded in ``signoff/kanab_fec.toml``: the ``default`` arm of the
+loader's state machine, because its state register never holds the eighth
+code. All twelve runs take 12.6 s together in Verilator, of which the
+``frames`` run with its 130-frame wrap takes 7.3 s.
+
+Mutants
+-------
+
+``signoff run signoff/kanab_fec.toml --only lock,design,bench,mutants``
+catches 26 of the 30 mutants drawn over all modules (bar 26) and 17 of the 20
+in control logic (bar 14). One drawn mutant was proved equivalent and one was
+set aside as an idle RAM pin, and both were redrawn. The survivors change
+nothing at the ports, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port changes
+   * - ``u_descriptor.best_score[6]`` inverted at the register's output
+     - The register holds through its own output, so the inverted bit toggles
+       on every edge that does not load it. Scores arrive every eight cycles,
+       which is 8m - 1 held edges after a load, an odd number, so every
+       compare sees the stored score unchanged. At the decision the bit is
+       inverted, but the threshold of 384 is a multiple of 128, so no score
+       crosses it. The descriptor's clock gate is open on every cycle from
+       the eighth beat to the decision, so that count never changes. A compare
+       that alone loses bit 6 of the stored best does change the output: we
+       built that variant, and the ``frames`` run fails on case 15.
+   * - lane 3's clock gate enable stuck at 1
+     - The lane's enable is high through all passes of a frame, and the lane
+       state that a later pass reads is loaded at ``pass_start`` or under a
+       valid, so the extra edges between frames leave nothing that is read.
+   * - bank 1 taking bit 1 of ``pack_bank`` as 0
+     - Bank 1 also reads when the packer reads bank 3. The packer reads only
+       in cycles that the lanes leave free, and a lane takes bank 1's read
+       register only in the cycle its own read returns.
+   * - lane 1's outer ``b8_valid`` stuck at 1
+     - Inside a pass the backward runs follow each other without a gap, so
+       the extra updates fall before the first run and after the last one.
+       The first window's words need no held part, and the last decision
+       word is written in the cycle that completes it.
+   * - ``lane_enable`` and ``setup_count`` never reset (control)
+     - ``setup_count`` is cleared when the next frame is taken. A
+       ``lane_enable`` left high only clocks idle lanes, as in the lane 3
+       row above.
+   * - lane 6's inner ``bwd_valid`` ignoring ``outer_mode`` (control)
+     - The inner engine then also runs during outer passes, but its output
+       is not selected there, and its backward state restarts at every
+       window and ``pass_start``.
+
+Only the descriptor's reason was checked by simulation. The others rest on
+reading the RTL.

@@ -68,6 +68,10 @@ def case_list():
              1, NOISELESS_EBN0, splice=(4, 92, (16, 44, 72))),
         Case("format 1 with a limit-3 decision next to zero, second coded bit", 1, 5.0, seed=31,
              channel_edits=EDGE_OUTER_C1_EDITS),
+        Case("format 3 ahead of the dropped format 7 by 32, with bit 6 of its correlation set",
+             3, CLEAN_EBN0, descriptor="near", tie_format=7, descriptor_level=14),
+        Case("all-zero descriptor on format 1 data, override 1", 1, CLEAN_EBN0, descriptor="zero",
+             override=1),
     ]
     return cases
 

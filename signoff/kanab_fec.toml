@@ -60,3 +60,8 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 12.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+[[coverage.exclude]]
+module = "fec_loader"
+text = ["default: begin"]
+reason = "the loader's state is reset to DROP and only ever given its seven named codes, so the eighth code that the default arm catches never occurs"

@@ -1135,6 +1135,8 @@ module kanab_fec_tb;
     check_decision(id);
     id = queue_case(find_special(OUTCOME_DECODED, 1'b0, 496));
     check_decision(id);
+    id = queue_case(find_special(OUTCOME_DECODED, 1'b0, 464));
+    check_decision(id);
 
     // ENABLE decides whether OVERRIDE.FORMAT is used
     set_override(32'h00C);
@@ -1159,6 +1161,12 @@ module kanab_fec_tb;
     set_override(32'h100 | 32'd28);
     id = queue_dropped(2);
     check_decision(id);
+
+    // Override on a corrupt descriptor
+    id = find_special(OUTCOME_DECODED, 1'b1, 0);
+    set_override(32'h100 | 32'(case_override(id) & 32'h1F));
+    id = queue_case(id);
+    check_decision(id);
     set_override(32'h0);
 
     // Early and repeated dmd_sof, in the descriptor and before and after
@@ -1170,7 +1178,13 @@ module kanab_fec_tb;
     id = queue_case(qpsk_tall);
     check_decision(id);
     queue_junk(50);
+    wait_quiet();
 
+    // Frame number wrap at 128
+    allow_cycles(800_000);
+    source_gap_percent = 0;
+    sink_ready_percent = 100;
+    for (int frame = 0; frame < 130; frame++) void'(queue_case(qpsk_wide));
     wait_quiet();
     check_counters("frames");
     check_status("frames");
