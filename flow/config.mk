@@ -60,7 +60,7 @@ export PRE_DETAIL_PLACE_TCL = $(KANAB_ROOT)/flow/detail_place.tcl
 # The port budgets count from the tree's mean arrival, so the constraints are
 # read again once the tree is built, and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(KANAB_ROOT)/flow/padding.tcl
+export PRE_CTS_TCL = $(KANAB_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(KANAB_ROOT)/flow/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.15
