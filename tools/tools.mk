@@ -112,6 +112,29 @@ check-floorplan: place-def
 	python3 $(KANAB_ROOT)/flow/check_floorplan.py --config $(KANAB_ROOT)/flow/config.mk \
 	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --start $(FLOORPLAN_DEF) --placed $(PLACED_DEF) $(CHECK_ARGS)
 
+# CLOCK TREE CHECK
+# Insertion, skew and the port registers' spread of dec_clk on the routed
+# database with its extracted parasitics, at the slow corner.
+CLOCK_CHECK_ENV = SLOW_LIBS="$(SKY130_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
+	RC_FILE=$(SKY130_PLATFORM)/setRC.tcl SRAM_MASTER=$(SRAM_MASTER) \
+	CLOCK_INSERTION_LIMIT=4.5 CLOCK_SKEW_LIMIT=0.6 SDC_FILE=$(FLOW_RESULTS)/6_final.sdc
+
+.PHONY: clock-check clock-check-bad
+clock-check:
+	$(CLOCK_CHECK_ENV) DB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
+	$(LAYPNR) -exit $(KANAB_ROOT)/flow/clock_report.tcl > $(FLOW_REPORTS)/clock_check.log 2>&1; \
+	status=$$?; grep -v '^\[INFO' $(FLOW_REPORTS)/clock_check.log | grep -A20 '^clock tree'; exit $$status
+
+# One SRAM clock pin taken off the tree must fail the check.
+clock-check-bad:
+	mkdir -p $(BUILD_DIR)/ci
+	DB_FILE=$(FLOW_RESULTS)/6_final.odb BAD_DB_FILE=$(BUILD_DIR)/ci/unclocked_sram.odb SRAM_MASTER=$(SRAM_MASTER) \
+	$(LAYPNR) -exit $(KANAB_ROOT)/tests/cases/unclocked_sram.tcl > $(BUILD_DIR)/ci/unclocked_sram.log 2>&1
+	if $(CLOCK_CHECK_ENV) DB_FILE=$(BUILD_DIR)/ci/unclocked_sram.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
+	  $(LAYPNR) -exit $(KANAB_ROOT)/flow/clock_report.tcl > $(BUILD_DIR)/ci/clock_check_bad.log 2>&1; then \
+	  echo "clock-check-bad: the check passed a database with an unclocked SRAM"; exit 1; fi
+	grep -h "fault:\|CLOCK TREE" $(BUILD_DIR)/ci/clock_check_bad.log
+
 # The equivalence check has its own include.
 include $(KANAB_ROOT)/tools/eqcheck.mk
 
