@@ -420,7 +420,7 @@ module fec_iter_ctrl
 
   // FORWARD CONTROL
   // Lanes take a step's control with its data word, five cycles after the walker.
-  logic        forward_valid [1:8];
+  logic [8:1]  forward_valid;
   logic [5:0]  buffer_write_step;
   logic [2:0]  forward_slot [1:4];
   logic [7:0]  forward_null [1:4];

@@ -15,10 +15,17 @@ module fec_window_buffer
   // A read and a write of one entry in the same cycle return the old value.
   logic [BUFFER_BITS-1:0] entries [32];
 
-  always_ff @(posedge clk) begin
-    if (write_enable) begin
-      entries[write_pointer] <= write_data;
+  // Each entry is its own register with a decoded enable, so that the netlist
+  // keeps the entry names.
+  for (genvar entry = 0; entry < 32; entry++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (write_enable && write_pointer == 5'(entry)) begin
+        entries[entry] <= write_data;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
     read_data <= entries[read_pointer];
   end
 
