@@ -9,9 +9,9 @@ export BUILD_DIR NUM_CORES
 
 include tools/tools.mk
 
-.PHONY: all model bench function early check-floorplan-bad ci signoff clean
+.PHONY: all model bench function early layout-checks check-floorplan-bad ci signoff own-checks clean
 
-all: place-def
+all: finish
 
 # REFERENCE MODEL
 # Runs outside CI: the cases it writes are committed and compared here.
@@ -25,11 +25,17 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: place-def
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# CHECKS OF THE ROUTED LAYOUT
+# Unconstrained endpoints, constraints that match nothing, illegal macros,
+# unconnected supplies, unrouted nets, router violations and negative slack.
+layout-checks: finish
+	$(SIGNOFF) run $(CONFIG) --only lock,constrained,sdc,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/layout
 
 # FLOORPLAN CHECK ON A BAD INPUT
 # The demapper's valid pin is moved to the east edge; the check must fail on it.
@@ -50,8 +56,17 @@ ci:
 	bash tests/ci.sh
 
 # WHOLE SIGN-OFF
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/kanab_fec
+# The command's run is recorded in runs/signoff.csv. The project's own checks
+# run after it whatever its verdict, and every failure fails the target.
+signoff: finish synth
+	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/kanab_fec; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+own-checks: finish
+	status=0; \
+	for target in clock-check check-floorplan port-result; do \
+	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)/*

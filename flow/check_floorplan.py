@@ -33,7 +33,7 @@ def read_make(path, found=None):
     for line in Path(path).read_text().splitlines():
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
-            found[match[1]] = match[2]
+            found[match[1]] = re.sub(r"\$\((\w+)\)", lambda name: found.get(name[1], name[0]), match[2])
         include = re.match(r"\s*include\s+\$\(KANAB_ROOT\)/(\S+)", line)
         if include:
             read_make(Path(path).parent.parent / include[1], found)
@@ -106,6 +106,7 @@ def read_def(path):
             "shape": [float(value) / units for value in layer.groups()[1:]] if layer else None,
             "at": (float(place[1]) / units, float(place[2]) / units) if place else None,
             "special": "+ SPECIAL" in entry,
+            "direction": (re.search(r"\+ DIRECTION (\w+)", entry) or [None, "INOUT"])[1],
         }
 
     blockages = []
@@ -332,7 +333,114 @@ def check_layers(report, layout, settings):
                  if not outside and not wires else f"pins on {outside}, wires on {wires}")
 
 
-def check_scan(report, layout, macros, unstitched_ok):
+# SCAN
+TRANSPARENT = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTING = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+
+
+class Netlist:
+    """Connections of a placed DEF, with pin directions from LEF."""
+
+    def __init__(self, layout, macros):
+        self.layout = layout
+        self.macros = macros
+        self.components = layout["components"]
+        self.net_of = {}
+        for name, net in layout["nets"].items():
+            for owner, pin in net["pins"]:
+                self.net_of[(owner, pin)] = name
+        self.clock_of = {}
+
+    def direction(self, owner, pin):
+        if owner == "PIN":
+            return "OUTPUT" if self.layout["pins"].get(pin, {}).get("direction") == "INPUT" else "INPUT"
+        master = self.macros.get(self.components[owner]["master"], {"pins": {}})
+        return master["pins"].get(pin, {}).get("direction", "INOUT")
+
+    def master(self, owner):
+        return self.components[owner]["master"]
+
+    def pins_of(self, owner, direction):
+        master = self.macros.get(self.master(owner), {"pins": {}})
+        return [pin for pin, facts in master["pins"].items()
+                if facts["direction"] == direction and (owner, pin) in self.net_of]
+
+    def is_flop(self, owner):
+        pins = self.macros.get(self.master(owner), {"pins": {}})["pins"]
+        return "CLK" in pins and "Q" in pins and "GCLK" not in pins
+
+    def driver(self, net):
+        for owner, pin in self.layout["nets"][net]["pins"]:
+            if self.direction(owner, pin) == "OUTPUT":
+                return owner, pin
+        return None
+
+    def loads(self, net, inverted=False):
+        """Input pins reached from a net through buffers and inverters, with their polarity."""
+        found, stack, seen = [], [(net, inverted)], set()
+        while stack:
+            net, inverted = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for owner, pin in self.layout["nets"][net]["pins"]:
+                if self.direction(owner, pin) != "INPUT":
+                    continue
+                master = "" if owner == "PIN" else self.master(owner)
+                if TRANSPARENT.match(master) or INVERTING.match(master):
+                    for output in self.pins_of(owner, "OUTPUT"):
+                        stack.append((self.net_of[(owner, output)], inverted ^ bool(INVERTING.match(master))))
+                else:
+                    found.append((owner, pin, inverted))
+        return found
+
+    def source(self, net):
+        """The cell or port that drives a net, through buffers."""
+        while net:
+            driver = self.driver(net)
+            if driver is None or driver[0] == "PIN":
+                return driver
+            if not TRANSPARENT.match(self.master(driver[0])):
+                return driver
+            inputs = self.pins_of(driver[0], "INPUT")
+            net = self.net_of.get((driver[0], inputs[0])) if inputs else None
+        return None
+
+    def clock_domain(self, net):
+        """The clock port behind a clock net, through buffers, inverters and clock gates."""
+        if net in self.clock_of:
+            return self.clock_of[net]
+        driver = self.driver(net)
+        if driver is None:
+            domain = "undriven"
+        elif driver[0] == "PIN":
+            domain = driver[1]
+        else:
+            owner = driver[0]
+            master = self.master(owner)
+            if driver[1] == "GCLK":
+                domain = self.clock_domain(self.net_of[(owner, "CLK")])
+            elif TRANSPARENT.match(master) or INVERTING.match(master):
+                domain = self.clock_domain(self.net_of[(owner, self.pins_of(owner, "INPUT")[0])])
+                if INVERTING.match(master):
+                    domain = domain[:-9] if domain.endswith(":inverted") else domain + ":inverted"
+            else:
+                domain = f"logic {owner}"
+        self.clock_of[net] = domain
+        return domain
+
+
+def read_chain_report(path):
+    chains = {}
+    for line in Path(path).read_text().splitlines()[1:]:
+        fields = line.split()
+        if len(fields) >= 6:
+            chains[int(fields[0])] = {"domain": fields[1], "length": int(fields[2]),
+                                      "first": fields[4].replace("\\", ""), "last": fields[5].replace("\\", "")}
+    return chains
+
+
+def check_scan(report, layout, macros, chain_report, unstitched_ok):
     pins = layout["pins"]
     expected = [f"scan_in[{chain}]" for chain in range(SCAN_CHAINS)] + [f"scan_out[{chain}]" for chain in range(SCAN_CHAINS)]
     missing = [name for name in expected + ["scan_en", "test_mode"] if name not in pins]
@@ -340,45 +448,119 @@ def check_scan(report, layout, macros, unstitched_ok):
                  if not missing else "missing " + ", ".join(missing))
     if missing:
         return
+    netlist = Netlist(layout, macros)
 
-    # Follow each chain from its input through scan inputs (SCD) and outputs.
-    by_pin = {}
-    for net_name, net in layout["nets"].items():
-        for owner, pin in net["pins"]:
-            by_pin[(owner, pin)] = net_name
-    components = layout["components"]
-
-    def outputs(owner):
-        master = macros.get(components[owner]["master"], {"pins": {}})
-        return [pin for pin, facts in master["pins"].items() if facts["direction"] == "OUTPUT"]
-
-    lengths, broken = [], []
+    # Follow each chain from scan_in through SCD and Q to scan_out.
+    chains, broken = {}, []
     for chain in range(SCAN_CHAINS):
-        net = by_pin.get(("PIN", f"scan_in[{chain}]"))
-        seen, flops = set(), 0
-        while net and net not in seen:
-            seen.add(net)
-            loads = [(owner, pin) for owner, pin in layout["nets"][net]["pins"] if owner != "PIN"]
-            ends = [pin for owner, pin in layout["nets"][net]["pins"] if owner == "PIN" and pin.startswith("scan_out")]
-            if ends:
+        net = netlist.net_of.get(("PIN", f"scan_in[{chain}]"))
+        members, seen, fault = [], set(), None
+        while net is not None and fault is None:
+            ends = [(owner, pin, inverted) for owner, pin, inverted in netlist.loads(net)
+                    if pin == "SCD" or (owner == "PIN" and pin.startswith("scan_out"))]
+            if len(ends) != 1:
+                fault = f"{len(ends)} scan loads after {members[-1] if members else 'the input'}"
+            elif ends[0][2]:
+                fault = f"inverted scan path into {ends[0][0]}"
+            elif ends[0][0] == "PIN":
+                if ends[0][1] != f"scan_out[{chain}]":
+                    fault = f"ends at {ends[0][1]}"
                 break
-            step = [(owner, pin) for owner, pin in loads if pin == "SCD"] or \
-                   [(owner, pin) for owner, pin in loads if re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate)", components[owner]["master"])]
-            if not step:
-                net = None
-                break
-            owner, pin = step[0]
-            flops += pin == "SCD"
-            net = next((by_pin.get((owner, out)) for out in outputs(owner) if (owner, out) in by_pin), None)
-        if net and any(owner == "PIN" and pin == f"scan_out[{chain}]" for owner, pin in layout["nets"][net]["pins"]):
-            lengths.append(flops)
+            elif ends[0][0] in seen:
+                fault = f"loops at {ends[0][0]}"
+            else:
+                members.append(ends[0][0])
+                seen.add(ends[0][0])
+                net = netlist.net_of.get((ends[0][0], "Q"))
+        if net is None and fault is None:
+            fault = f"open after {members[-1] if members else 'the input'}"
+        if fault:
+            broken.append(f"{chain} ({fault})")
         else:
-            broken.append(chain)
-    if broken and unstitched_ok and not lengths:
+            chains[chain] = members
+    if broken and unstitched_ok and not chains:
         print(f"NOT CHECKED chains: none of the {SCAN_CHAINS} chains is stitched yet")
         return
-    report.check("scan_chains", not broken and all(lengths), f"{len(lengths)} chains of {min(lengths, default=0)} to "
-                 f"{max(lengths, default=0)} flops" if not broken else f"chains {broken} do not reach their outputs")
+    lengths = [len(members) for members in chains.values()]
+    report.check("scan_chains", not broken and len(chains) == SCAN_CHAINS,
+                 f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops"
+                 if not broken else "broken: " + "; ".join(broken[:4]))
+
+    # Every flop is on exactly one chain.
+    flops = [name for name in netlist.components if netlist.is_flop(name)]
+    on_chain = {}
+    for chain, members in chains.items():
+        for member in members:
+            on_chain[member] = chain
+    unchained = [name for name in flops if name not in on_chain]
+    report.check("scan_coverage", not unchained, f"all {len(flops)} flops are on a chain" if not unchained
+                 else f"{len(unchained)} of {len(flops)} flops on no chain, first {unchained[0]}")
+
+    # Each chain stays within one clock domain.
+    domains = {chain: sorted({netlist.clock_domain(netlist.net_of[(member, "CLK")]) for member in members})
+               for chain, members in chains.items()}
+    mixed = [f"{chain} ({', '.join(names)})" for chain, names in domains.items() if len(names) != 1]
+    per_domain = {}
+    for chain, names in domains.items():
+        if len(names) == 1:
+            per_domain.setdefault(names[0], []).append(chain)
+    report.check("scan_domains", not mixed, ", ".join(f"{name} chains {min(ids)} to {max(ids)}" if len(ids) > 1
+                 else f"{name} chain {ids[0]}" for name, ids in sorted(per_domain.items()))
+                 if not mixed else "mixed: " + "; ".join(mixed))
+
+    # A synchronizer's first stage takes a tie or another domain at D and
+    # feeds one flop of its own domain. In a chain it must come right before
+    # that flop, so that it never ends a chain or feeds another scan input.
+    position = {member: (chain, index) for chain, members in chains.items() for index, member in enumerate(members)}
+    stages, misplaced = 0, []
+    for name in flops:
+        q = netlist.net_of.get((name, "Q"))
+        if q is None:
+            continue
+        functional = [(owner, pin) for owner, pin, _ in netlist.loads(q) if pin != "SCD"]
+        if len(functional) != 1 or functional[0][1] != "D" or functional[0][0] == "PIN" \
+                or not netlist.is_flop(functional[0][0]):
+            continue
+        domain = netlist.clock_domain(netlist.net_of[(name, "CLK")])
+        following = functional[0][0]
+        if netlist.clock_domain(netlist.net_of[(following, "CLK")]) != domain:
+            continue
+        source = netlist.source(netlist.net_of.get((name, "D")))
+        if source is None or source[0] == "PIN":
+            continue
+        if netlist.is_flop(source[0]):
+            if netlist.clock_domain(netlist.net_of[(source[0], "CLK")]) == domain:
+                continue
+        elif netlist.pins_of(source[0], "INPUT"):
+            continue
+        stages += 1
+        chain, index = position.get(name, (None, None))
+        if chain is None or index + 1 >= len(chains[chain]) or chains[chain][index + 1] != following:
+            misplaced.append(name)
+    report.check("scan_sync_stages", not misplaced, f"{stages} synchronizer first stages, each followed by its "
+                 "own next stage" if not misplaced else "not followed by their next stage: " + ", ".join(misplaced))
+
+    # The stitching step's report agrees with the layout.
+    if chain_report is None:
+        report.check("scan_report", False, "no chain report given (--chains)")
+        return
+    if not Path(chain_report).exists():
+        report.check("scan_report", False, f"{chain_report} does not exist")
+        return
+    listed = read_chain_report(chain_report)
+    disagree = []
+    for chain, members in chains.items():
+        entry = listed.get(chain)
+        traced = {"domain": domains[chain][0] if len(domains[chain]) == 1 else "mixed", "length": len(members),
+                  "first": members[0] if members else "", "last": members[-1] if members else ""}
+        if entry is None:
+            disagree.append(f"{chain} not listed")
+            continue
+        for key, value in traced.items():
+            if entry[key] != value:
+                disagree.append(f"{chain} {key} {entry[key]} in the report, {value} in the layout")
+    report.check("scan_report", not disagree and len(listed) == SCAN_CHAINS,
+                 f"{len(listed)} chains as reported" if not disagree else "; ".join(disagree[:4]))
 
 
 def main():
@@ -387,6 +569,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF, repeated")
     parser.add_argument("--start", required=True, help="DEF at the start of placement, for utilization")
     parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--chains", help="chain report of the stitching step")
     parser.add_argument("--unstitched-ok", action="store_true", help="report unstitched chains as not checked")
     arguments = parser.parse_args()
 
@@ -404,7 +587,7 @@ def main():
     check_keepouts(report, placed, macros, settings, places, core, sites)
     check_pins(report, placed, core)
     check_layers(report, placed, settings)
-    check_scan(report, placed, macros, arguments.unstitched_ok)
+    check_scan(report, placed, macros, arguments.chains, arguments.unstitched_ok)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

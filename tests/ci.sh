@@ -43,9 +43,18 @@ step function signoff_step "$LOG_DIR/function.out" make --no-print-directory fun
 step synth make --no-print-directory synth
 step place make --no-print-directory place-def
 step early signoff_step "$LOG_DIR/early.out" make --no-print-directory early
+step route make --no-print-directory finish
+step layout signoff_step "$LOG_DIR/layout.out" make --no-print-directory layout-checks
 
-# EQUIVALENCE OF THE NETLIST AND THE RTL
+# EQUIVALENCE OF THE LAST NETLIST AND THE RTL
 step equivalence make --no-print-directory equivalence
+
+# CLOCK TREE
+step clock_tree make --no-print-directory clock-check
+step clock_tree_bad_input make --no-print-directory clock-check-bad
+
+# PORT RESULT, IHP REFERENCE AGAINST SKY130
+step port_result make --no-print-directory port-result
 
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make --no-print-directory check-floorplan
