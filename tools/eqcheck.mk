@@ -1,5 +1,6 @@
 # SETTINGS
-EQ_NETLIST ?= $(SYNTH_NETLIST)
+# The last netlist of the flow, with its scan chains and repair buffers.
+EQ_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 EQ_THREADS ?= 4
 EQ_WALL_S ?= 1200
 

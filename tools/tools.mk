@@ -138,5 +138,8 @@ clock-check-bad:
 # The equivalence check has its own include.
 include $(KANAB_ROOT)/tools/eqcheck.mk
 
+# The port result of the IHP reference and sky130 netlists has its own include.
+include $(KANAB_ROOT)/tools/port.mk
+
 .PHONY: equivalence
 equivalence: eqcheck
