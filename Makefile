@@ -39,15 +39,14 @@ layout-checks: finish
 
 # FLOORPLAN CHECK ON A BAD INPUT
 # The demapper's valid pin is moved to the east edge; the check must fail on it.
-# Scan chains are not stitched yet, so the check reports them as not checked.
-CHECK_ARGS ?= --unstitched-ok
 BAD_DEF = $(BUILD_DIR)/ci/bad_pin_edge.def
 
 check-floorplan-bad: place-def
 	mkdir -p $(dir $(BAD_DEF))
 	perl -0pe 's/(- dmd_valid .*?PLACED \( )\d+/$${1}2879600/s' $(PLACED_DEF) > $(BAD_DEF)
 	! python3 flow/check_floorplan.py --config flow/config.mk \
-	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --start $(FLOORPLAN_DEF) --placed $(BAD_DEF) $(CHECK_ARGS) \
+	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --start $(FLOORPLAN_DEF) --placed $(BAD_DEF) \
+	  --chains $(FLOW_REPORTS)/scan_chains.rpt \
 	  > $(BAD_DEF).log 2>&1
 	grep -q "FAIL pin_edges: dmd_valid" $(BAD_DEF).log
 

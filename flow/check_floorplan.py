@@ -335,7 +335,7 @@ def check_layers(report, layout, settings):
 
 # SCAN
 TRANSPARENT = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTING = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+INVERTING = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 
 
 class Netlist:

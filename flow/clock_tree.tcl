@@ -25,6 +25,3 @@ foreach inst [$block getInsts] {
 }
 puts "clock_tree: [llength $::sram_clock_pins] SRAM clock pins held back from the tree"
 
-# TREE
-# The tree builder buffers the long wire from the northwest pin down the
-# margin into the band, and balances the gated branches against the free ones.

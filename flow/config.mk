@@ -26,6 +26,16 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
 
+# SCAN
+# Every flop becomes its scan twin after the floorplan. The 16 chains are
+# stitched by location after the first global placement, where the scan
+# enable and the reset nets also get their buffer trees.
+export POST_FLOORPLAN_TCL = $(KANAB_ROOT)/flow/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KANAB_ROOT)/flow/first_placement.tcl
+export RESET_TREE_CELL = sky130_fd_sc_hd__buf_8
+export RESET_TREE_INVERTER = sky130_fd_sc_hd__inv_8
+export RESET_TREE_MIN_PINS = 32
+
 # FLOORPLAN
 # Outline and margins are derived in doc/floorplan.rst.
 export DIE_AREA = 0 0 2880 2253.12
@@ -62,10 +72,15 @@ export PRE_DETAIL_PLACE_TCL = $(KANAB_ROOT)/flow/detail_place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(KANAB_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(KANAB_ROOT)/flow/post_cts.tcl
+export SRAM_CLOCK_REACH = 150
+export SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
+# Repair aims below the 0.5 ns slew bound of the constraints, because the
+# extracted wires come out slower than the global route's estimate.
+export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(KANAB_ROOT)/flow/padding.tcl

@@ -1,36 +1,54 @@
 # SRAM CLOCK PINS ON THE LEAVES
-# Each SRAM clock pin joins the leaf net of the nearest register that drives
-# or samples one of the macro's own pins, so the macro and its bank registers
-# share a leaf.
+# Each SRAM clock pin joins the leaf net of the nearest bank register, the
+# registers that drive or sample an SRAM pin. A macro's unused port has its
+# clock pin on the far edge from its own registers, so any bank's register
+# may serve.
 set block [ord::get_db_block]
-set joined 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
-  set macro [$block findInst $inst_name]
-  set iterm [$macro findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance inf
-  foreach other_iterm [$macro getITerms] {
-    set net [$other_iterm getNet]
+set bank_registers {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $::env(SRAM_MASTER)} {
+    continue
+  }
+  foreach macro_iterm [$macro getITerms] {
+    set net [$macro_iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
     foreach register_iterm [$net getITerms] {
       set register [$register_iterm getInst]
-      if {$register eq $macro || ![[$register getMaster] isSequential]} {
-        continue
+      if {[[$register getMaster] isSequential] && [$register findITerm CLK] ne "NULL"} {
+        lappend bank_registers $register
       }
-      set clock [$register findITerm CLK]
-      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-        continue
-      }
-      lassign [$register getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [$clock getNet]
-      }
+    }
+  }
+}
+set bank_registers [lsort -unique $bank_registers]
+
+# A pin far from every leaf driver gets a clock buffer of its own beside it,
+# so that the long wire is driven hard.
+set far [ord::microns_to_dbu $::env(SRAM_CLOCK_REACH)]
+set joined 0
+set buffered 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach register $bank_registers {
+    set clock_net [[$register findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      continue
+    }
+    set driver [$clock_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $clock_net
     }
   }
   if {$best eq ""} {
@@ -38,8 +56,14 @@ foreach entry $::sram_clock_pins {
   }
   $iterm connect $best
   incr joined
+  if {$best_distance > $far} {
+    insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins $inst_name/$pin_name] \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name sram_clock -net_name sram_clock
+    incr buffered
+  }
 }
-puts "post_cts: $joined SRAM clock pins joined to the leaves of their bank registers"
+puts "post_cts: $joined SRAM clock pins joined to the leaves of the nearest bank registers, $buffered of them through a buffer of their own"
 
 # The port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before timing is repaired.
