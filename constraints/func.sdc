@@ -75,20 +75,22 @@ set_input_delay {*}$bus_outside -min 0.0 $bus_inputs
 set_output_delay {*}$bus_outside -max 12.0 $bus_outputs
 set_output_delay {*}$bus_outside -min 0.0 $bus_outputs
 
-# Scan data, idle in this mode; chain 15 is on hclk
+# Scan data, idle in this mode; chain 15 is on hclk. The chains' last
+# registers also drive functional logic, so their outputs are held to the
+# decoder's port budget here, which the chains' south-edge ends meet.
 set decoder_scan_in {}
 set decoder_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend decoder_scan_in [get_ports "scan_in\[$chain\]"]
   lappend decoder_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$decoder_outside -max 10.0 $decoder_scan_in
+set_input_delay {*}$decoder_outside -max 4.5 $decoder_scan_in
 set_input_delay {*}$decoder_outside -min 0.0 $decoder_scan_in
-set_output_delay {*}$decoder_outside -max 10.0 $decoder_scan_out
+set_output_delay {*}$decoder_outside -max 4.5 $decoder_scan_out
 set_output_delay {*}$decoder_outside -min 0.0 $decoder_scan_out
-set_input_delay {*}$bus_outside -max 10.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$bus_outside -max 4.5 [get_ports {scan_in[15]}]
 set_input_delay {*}$bus_outside -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay {*}$bus_outside -max 10.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$bus_outside -max 4.5 [get_ports {scan_out[15]}]
 set_output_delay {*}$bus_outside -min 0.0 [get_ports {scan_out[15]}]
 
 # DECODER RESET

@@ -105,3 +105,13 @@ reason = "held counter values, loaded into the bus domain only after the synchro
 [[timing.macro_pin]]
 name = ["u_core.*.u_sram.u_macro/addr0*", "u_core.*.u_sram.u_macro/addr1*", "u_core.*.u_sram.u_macro/wmask0*"]
 reason = "the SRAM's typical view limits these pins to a 0.04 ns slew, which no cell of the library meets; they are held to the constraints' 0.5 ns instead"
+
+# The scan data ports idle in functional mode and are held to the decoder's
+# port budget there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
