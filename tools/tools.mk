@@ -97,7 +97,7 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_floorplan.def
 LAYOUT_LEFS = $(SKY130_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(SKY130_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 
-.PHONY: place-def place-picture check-floorplan
+.PHONY: place-def place-picture final-picture check-floorplan
 place-def: place
 	$(MAKE) --no-print-directory -f $(KANAB_ROOT)/tools/tools.mk BUILD_DIR=$(BUILD_DIR) $(PLACED_DEF) $(FLOORPLAN_DEF)
 
@@ -106,11 +106,17 @@ place-picture: place-def
 	$(OPENROAD) -no_init -exit $(KANAB_ROOT)/flow/picture.tcl > $(FLOW_REPORTS)/3_place_picture.log 2>&1
 	@echo $(FLOW_REPORTS)/3_place.png
 
-# Chains are stitched after the first global placement; until the scan step
-# lands, CHECK_ARGS=--unstitched-ok reports them as not checked.
+final-picture: finish
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_REPORTS)/6_final.png \
+	$(OPENROAD) -no_init -exit $(KANAB_ROOT)/flow/picture.tcl > $(FLOW_REPORTS)/6_final_picture.log 2>&1
+	@echo $(FLOW_REPORTS)/6_final.png
+
+# The chain report comes from the stitching hook after the first global
+# placement.
 check-floorplan: place-def
 	python3 $(KANAB_ROOT)/flow/check_floorplan.py --config $(KANAB_ROOT)/flow/config.mk \
-	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --start $(FLOORPLAN_DEF) --placed $(PLACED_DEF) $(CHECK_ARGS)
+	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --start $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
+	  --chains $(FLOW_REPORTS)/scan_chains.rpt $(CHECK_ARGS)
 
 # CLOCK TREE CHECK
 # Insertion, skew and the port registers' spread of dec_clk on the routed
@@ -140,6 +146,9 @@ include $(KANAB_ROOT)/tools/eqcheck.mk
 
 # The port result of the IHP reference and sky130 netlists has its own include.
 include $(KANAB_ROOT)/tools/port.mk
+
+# Scan shift and four-state reset simulations have their own include.
+include $(KANAB_ROOT)/tools/scan.mk
 
 .PHONY: equivalence
 equivalence: eqcheck
