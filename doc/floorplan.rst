@@ -13,10 +13,10 @@ channels beside their macro's pins.
 The scripts find the macros by their master and by instance name
 (``*chan*`` for the channel banks, ``*xtr*`` for the extrinsic banks) and
 derive every position from the core box and the macro's size. The numbers
-below are the first cut, taken from the first synthesis of the whole RTL.
+below come from the synthesis of the whole RTL with the scan flops counted.
 
-First synthesis
----------------
+Synthesis and scan
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -24,18 +24,20 @@ First synthesis
    * - figure
      - value
    * - cells
-     - 57,754
+     - 57,827
    * - registers
      - 25,464
-   * - standard-cell area
-     - 0.908 mm2
    * - cells at the start of placement, with taps and port buffers
-     - 0.949 mm2
+     - 0.956 mm2
+   * - scan flops in place of plain ones, 6.26 um2 more per register
+     - 0.159 mm2
+   * - cells at the start of placement, with scan
+     - 1.115 mm2
 
 The synthesis ran at the slow corner (ss, 1.60 V, 100 C) against the
-functional constraints. The RTL was not complete at that point, so the
-outline must be derived again once the core lands and again once the scan
-flops replace the plain ones (about 6 um2 more per register).
+functional constraints, at commit ca8938c. Most registers are enable flops
+(``edfxtp``), whose scan twin (``sedfxtp``) is as much larger as the plain
+ones'.
 
 Macro placement
 ---------------
@@ -86,8 +88,23 @@ Keep-outs
 - The mouth of every channel into the band is a soft blockage 60 um deep.
   Global placement keeps it clear for the wires that leave the channel, and
   legalization and repair may still use it.
+- The channels between the macros of a row, and the channel east of each
+  row, are soft blockages too. The registers that drive or sample an SRAM
+  pin stand in them, beside that pin. A hook before global placement finds
+  each such register through the pin's net, puts it on the channel side of
+  the pin and keeps it fixed, and the legalizer takes it over with every
+  other cell. A pin on an edge that faces the core edge sends its register
+  to the nearer channel.
 - The macro placer of the flow only confirms the fixed macros, but it also
-  lays soft blockages over every channel. A hook takes those off again.
+  lays soft blockages of its own. A hook takes those off, since the
+  project's own blockages cover the channels.
+
+In the first cut the channels were open to every cell. Lane logic spread into
+them, so 1,298 nets had to leave the north row through 1,035 tracks, and
+global routing overflowed on 12,459 gcell edges at the channel mouths
+(``runs/03``). With the registers fixed by their pins and the channels
+closed, the crossing shrinks to the banks' own buses and the overflow to 16
+edges, which detailed routing clears.
 
 Outline
 -------
@@ -113,8 +130,8 @@ macros and their halos.
      - core width and margins of 20.24 and 20.64 um
      - 2,880.00 um
    * - rows needed
-     - 0.949 mm2 / 0.55
-     - 1.726 mm2
+     - 1.115 mm2 / 0.55
+     - 2.027 mm2
    * - rows in the channels of both macro rows
      - measured on the placed floorplan
      - 0.312 mm2
@@ -122,24 +139,23 @@ macros and their halos.
      - 2 x 693.1 x 436.54 um2 and the halos, measured
      - 0.670 mm2
    * - band height
-     - (1.726 - 0.312 + 0.670) mm2 over the core width, 734.0 um, then
+     - (2.027 - 0.312 + 0.670) mm2 over the core width, 840.1 um, then
        rounded to whole rows and the gcell rule
-     - 731.4 um
+     - 834.9 um
    * - core height
      - 2 x 683.1 + band, with the gcell rule at both rows, in whole rows
-     - 2,105.28 um (774 rows)
+     - 2,211.36 um (813 rows)
    * - die height
      - core height and margins of 21.76 and 20.00 um
-     - 2,147.04 um
+     - 2,253.12 um
    * - die area and aspect
      - 
-     - 6.18 mm2, 1.34 : 1
+     - 6.49 mm2, 1.28 : 1
 
-The placed first cut has 1.718 mm2 of rows and 0.949 mm2 of cells at the
-start of placement, which is 55.2%. Timing-driven placement and repair add
-about 0.17 mm2 of buffers and larger cells, so the rows are 65% full after
-detailed placement, before the clock tree and hold repair. That is the figure
-to watch for routing on met1 to met4.
+The placed floorplan has 2.012 mm2 of rows. The channels hold only the
+1,084 bank registers, so the band carries the rest of the logic at about
+63% at the start of placement, and global placement targets a density of
+0.70 there.
 
 For a new netlist we keep the width and move the band by the change in needed
 row area over the core width, then round the core top to whole rows with the
@@ -170,6 +186,46 @@ Pins
 
 The pin script closes every stretch of die edge that a macro covers, so that
 each pin faces a channel or the band.
+
+Clock tree
+----------
+
+``dec_clk`` enters at the northwest corner and runs down the 20 um margin
+west of CB0 into the band. The tree builder buffers that wire and builds a
+balanced tree over the band and the channels, with the gated branches of the
+lanes, the loader and descriptor and the packer balanced against the free
+ones. The SRAM clock pins are taken off the net before the tree is built,
+because the builder would give the macros a tree of their own, and each is
+joined afterwards to the leaf net of the nearest register that drives or
+samples one of that macro's pins. A macro and its bank registers then share
+a leaf, so the half cycle from the falling edge to the read register and
+the hold checks at the SRAM inputs see no skew between trees. The
+constraints are read again once the tree stands, and timing is repaired
+after that.
+
+``flow/clock_report.tcl`` (``make clock-check``) reads the routed database
+with its extracted parasitics at the slow corner and measures the arrival at
+every ``dec_clk`` register and SRAM clock pin, and the offset of each port
+register from the port registers' mean. It fails on an unclocked sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - routed, commit ca8938c
+   * - insertion, latest arrival
+     - 4.5 ns
+     - 3.89 ns
+   * - skew over all 25,275 sinks, SRAM pins included
+     - 0.6 ns
+     - 0.48 ns
+   * - port registers (80) from their mean arrival
+     - 0.2 ns (2% of the period)
+     - 0.079 ns
+
+The integration notes publish the mean arrival at the port registers, which
+the chip's tree must match.
 
 Power grid
 ----------

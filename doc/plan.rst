@@ -552,5 +552,5 @@ northwest pin into the center band, with the SRAM clock pins on the leaves
 beside their bank registers. Its targets are an insertion of at most 4.5 ns
 and a skew of at most 0.6 ns at the slow corner, and the port registers must
 sit within 2% of the period of the mean arrival, because the port budgets
-count from it. A trial tree gave 3.88 to 4.01 ns of insertion and 130 ps of
-skew on ``dec_clk``; the committed tree plan and its own check are open.
+count from it. The tree, its check and the routed figures are in
+``floorplan.rst``.
