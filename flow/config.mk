@@ -71,6 +71,11 @@ export PRE_DETAIL_PLACE_TCL = $(KANAB_ROOT)/flow/detail_place.tcl
 # read again once the tree is built, and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(KANAB_ROOT)/flow/clock_tree.tcl
+# The tree is built of clock inverters alone. With the scan flops in place
+# the builder kept to one family of cells on its own, and its pick of
+# buffers (buf_1, then clkbuf) gave 5.0 to 5.4 ns of insertion, against 3.7
+# to 3.8 ns with inverters.
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export POST_CTS_TCL = $(KANAB_ROOT)/flow/post_cts.tcl
 export SRAM_CLOCK_REACH = 150
 export SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8

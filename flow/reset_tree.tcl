@@ -103,7 +103,7 @@ foreach root $roots {
     set index 0
     foreach group [reset_groups $sinks [expr {([llength $sinks] + $fanout - 1) / $fanout}]] {
       set buffer [odb::dbInst_create $block $reset_cell reset_tree_${built}_${level}_$index]
-      set net [odb::dbNet_create $block reset_tree_${built}_${level}_$index]
+      set net [odb::dbNet_create $block reset_net_${built}_${level}_$index]
       set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
       $buffer setLocation $x $y
@@ -123,7 +123,7 @@ foreach root $roots {
   # the root.
   if {$inverted} {
     set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RESET_TREE_INVERTER)] reset_tree_${built}_root]
-    set net [odb::dbNet_create $block reset_tree_${built}_root]
+    set net [odb::dbNet_create $block reset_net_${built}_root]
     lassign [[[$root_net getFirstOutput] getInst] getLocation] x y
     $inverter setLocation $x $y
     $inverter setPlacementStatus PLACED
