@@ -63,7 +63,7 @@ signoff: finish synth
 
 own-checks: finish
 	status=0; \
-	for target in clock-check check-floorplan port-result; do \
+	for target in clock-check check-floorplan scan-shift reset-x port-result; do \
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; exit $$status
 

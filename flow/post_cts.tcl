@@ -24,6 +24,32 @@ foreach macro [$block getInsts] {
 }
 set bank_registers [lsort -unique $bank_registers]
 
+# Only registers on the free clock qualify: a leaf behind a clock gate would
+# give the macro a gated clock.
+proc free_clock {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "dec_clk"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {__(clkinv|clkbuf|inv|buf)_[0-9]+$} [$master getName]]} {
+      return 0
+    }
+    set input [lindex [lmap iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else { continue }
+    }] 0]
+    set net [$input getNet]
+  }
+  return 0
+}
+set bank_registers [lmap register $bank_registers {
+  if {[free_clock [[$register findITerm CLK] getNet]]} { set register } else { continue }
+}]
+
 # A pin far from every leaf driver gets a clock buffer of its own beside it,
 # so that the long wire is driven hard.
 set far [ord::microns_to_dbu $::env(SRAM_CLOCK_REACH)]

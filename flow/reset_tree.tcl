@@ -1,7 +1,7 @@
 # RESET TREES
 # A net that reaches many asynchronous reset or set pins, directly or through
-# buffers, is rebuilt as a buffer tree by location, kept from repair with its
-# nets. Repair left to itself grew a chain of 28 buffers from the decoder
+# buffers, is rebuilt as a buffer tree by location. Repair may buffer its
+# nets but never take its cells away. Repair left to itself grew a chain of 28 buffers from the decoder
 # reset synchronizer, 7.3 ns long.
 set block [ord::get_db_block]
 set reset_fanouts {16 8}
@@ -136,7 +136,9 @@ foreach root $roots {
     [lindex $sink 2] connect $root_net
   }
   foreach object $tree {
-    $object setDoNotTouch 1
+    if {[$object getObjectType] eq "dbInst"} {
+      $object setDoNotTouch 1
+    }
   }
   puts "reset_tree: [[lindex $root 0] getName] reaches [llength $loads] loads through $level levels, [llength [lsort -unique $buffers]] buffers and inverters replaced"
   incr built
