@@ -1,4 +1,4 @@
-include = "signoff/kanab_fec.limits.toml"
+include = ["signoff/kanab_fec.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -6,9 +6,12 @@ synth = "build/kanab_fec/synth/kanab_fec.v"
 def = "build/kanab_fec/flow/results/sky130hd/kanab_fec/base/6_final.def"
 gds = "build/kanab_fec/flow/results/sky130hd/kanab_fec/base/6_final.gds"
 
+# The kit's LEF states no antenna gate area; the flow's run-time copy gives
+# every input 0.06 um2, so the antenna check covers the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"
