@@ -83,9 +83,9 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
-# Repair aims below the 0.5 ns slew bound of the constraints, because the
+# Repair aims 30% below the 0.5 ns slew bound of the constraints, because the
 # extracted wires come out slower than the global route's estimate.
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 30
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(KANAB_ROOT)/flow/padding.tcl
