@@ -67,8 +67,9 @@ First review
      - medium
      - With ``test_mode`` high the synchronized reset follows its pin, which is
        held inactive in shift.
-     - Scan shift simulation through every chain with zeros in the
-       synchronizer cells (open until the chains are stitched).
+     - Scan shift simulation through all 16 chains of the final netlist, with
+       zeros and ones in every cell, the synchronizer stages included
+       (``make scan-shift``, passes at 1cbe621; fails on a cut SCD).
    * - R7
      - A ring of unturned macros does not fit, abutted banks short their port
        1 pins, and the ring leaves utilization at 35 to 42%.
@@ -76,14 +77,19 @@ First review
      - Six turned macros across each of the north and south edges and one
        unturned macro on each side of the center band, 60 um channels where
        pins face, no abutment.
-     - Floorplan check script in CI; first global route's overflow (open).
+     - Floorplan check script in CI (passes at 1cbe621). The first global
+       route overflowed at the channel mouths because lane logic filled the
+       channels; with the channels closed to it the overflow fell to a few
+       edges and detailed routing is clean (``runs/03``).
    * - R8
      - With 4.5 ns of insertion, a 5.5 ns output budget counted from the clock
        pin leaves -1.58 ns.
      - none
      - No change: budgets count from the mean clock arrival at the port
        registers, which must sit within 2% of the period of it.
-     - Sign-off port budgets and port skew in both modes (open until routing).
+     - Sign-off port budgets and port skew in both modes on the routed layout
+       (``runs/05``); ``make clock-check`` measures the port registers within
+       0.079 ns of their mean arrival.
 
 Second review
 -------------

@@ -14,9 +14,24 @@ Clocks
   is a synchronizer or a four-phase handshake with held data.
 - Port budgets count from the mean clock arrival at the block's port
   registers, so the chip's tree must deliver the clock to the block pin early
-  by the block's own insertion. A trial tree gave 3.88 to 4.01 ns of
-  ``dec_clk`` insertion at the slow corner and 1.15 ns on ``hclk``; the figure
-  to balance against is published here once the committed tree is built.
+  by the block's own insertion. The mean arrival at the port registers of
+  the routed block (commit f0049c0, sign-off figures ``clock_arrival_*``) is:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock
+       - ss, 1.60 V, 100 C
+       - tt, 1.80 V, 25 C
+       - ff, 1.95 V, -40 C
+     * - ``dec_clk``
+       - 3.95 ns
+       - 2.23 ns
+       - 1.52 ns
+     * - ``hclk``
+       - 1.53 ns
+       - 0.87 ns
+       - 0.59 ns
 - In shift both clocks run at 25 MHz.
 
 Resets

@@ -44,12 +44,12 @@ The two builds
      - ``constraints/func.sdc``
      - ``constraints/func.sdc``, with the port driver and the SRAM master
        set to IHP names before it is read
-   * - synthesized size
-     - 57,902 cells, 25,464 registers, 4.893 mm2 with the macros
-     - 106,775 cells, 25,464 registers, 4.112 mm2 with the macros
+   * - synthesized size, commit 1b5e228
+     - 57,827 cells, 25,464 registers, 4.892 mm2 with the macros
+     - 106,489 cells, 25,464 registers, 4.105 mm2 with the macros
    * - slack by the synthesis estimate
-     - 0.03 ns
-     - 0.10 ns
+     - 0.001 ns
+     - 0.002 ns
 
 Both syntheses keep every register by name and polarity, so the two
 netlists hold the same 25,464 registers.
@@ -143,7 +143,7 @@ netlists started from unknown values in four states.
 Results
 -------
 
-``make port-result`` at commit 3e0c8a8, which also synthesizes both netlists:
+``make port-result`` at commit 1b5e228, which also synthesizes both netlists:
 
 .. list-table::
    :header-rows: 1

@@ -50,11 +50,41 @@ Placement figures use ideal clocks and placement parasitics.
      - 87,030 placed
      - 6.18 mm2 die, 55.2%
 
-Hold is repaired after the clock tree, so the placed figure is the
-unrepaired one (``hresetn`` removal at the slow corner). No run has routed
-yet: a trial global route at commit 9198126 overflowed (GRT-0116, 12,459
-gcell edges, worst 281% at (2401, 1476) um at the mouth of the north macro
-row), which the next floorplan must cure.
+   * - `03 <03_channels_and_first_route.rst>`_
+     - 9332905
+     - detailed route and GDS, no scan
+     - 0.00 (worst +0.30)
+     - 0.00
+     - +0.100 at ff (sign-off)
+     - 16 gcell edges
+     - 0
+     - 82,908 placed
+     - 6.49 mm2 die
+   * - `04 <04_clock_tree.rst>`_
+     - 01bc550
+     - clock tree variants, then GDS
+     - 0.00 (worst +0.49)
+     - 0.00
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - `05 <05_whole_signoff.rst>`_
+     - 1b5e228, f0049c0
+     - GDS with full scan, whole sign-off
+     - 0.00 (worst +0.553, sign-off)
+     - 0.00
+     - +0.123 at ff (sign-off)
+     - 181 gcell edges on met4, cleared by detailed routing
+     - 0
+     - 91,810 placed
+     - 6.49 mm2 die, 55.4% at the start
+
+Placed hold figures are the unrepaired ones, since hold is repaired after
+the clock tree. The trial global route at commit 9198126 overflowed
+(GRT-0116, 12,459 gcell edges, worst 281% at (2401, 1476) um at the mouth of
+the north macro row), which run 03 cured by closing the channels.
 
 Sign-off runs
 -------------
@@ -77,3 +107,15 @@ Sign-off runs
    * - 9198126
      - ``signoff run signoff/kanab_fec.toml --early 3_place.def``
      - lock, placement (taps), constrained, exceptions and sdc pass
+   * - aca3e7e
+     - ``signoff run signoff/kanab_fec.toml`` (whole, no scan)
+     - 24 checks pass; structure, crossings, electrical, rtl, mutants (a stale pending row) and record fail (runs/03)
+   * - ca8938c
+     - ``--only lock,design,structure,crossings,electrical,rtl,equiv,sdc,constrained,exceptions``
+     - rtl, equiv, crossings, sdc, constrained pass; structure (scan ports) and electrical (ten SRAM clock pins over 0.5 ns) fail
+   * - 1b5e228
+     - ``signoff run signoff/kanab_fec.toml --record`` (whole, full scan)
+     - 27 checks pass, drc and lvs among them; electrical (seven pins over 0.5 ns slew) and mutants (25 of 30) fail (runs/05)
+   * - f0049c0
+     - ``--only`` every layout, timing, power and netlist check (no bench, coverage, mutants, gatesim, rtl, drc, lvs)
+     - 20 checks pass; electrical fails on three pins (worst 0.518 ns against 0.5 ns); goals needs the bench's figure (runs/05)

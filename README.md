@@ -8,27 +8,40 @@ bits with eight max-log-MAP SISO lanes, fourteen 512x32 SRAMs and up to eight
 iterations. Frames of other modulations are counted and dropped. The block is
 ported from IHP SG13G2 to sky130_fd_sc_hd and runs at 100 MHz.
 
-![Placed layout, 2,880 x 2,147 um](runs/kanab_fec_placed.png)
+![Routed layout, 2,880 x 2,253 um](runs/kanab_fec_routed.png)
 
-**The design is not signed off.** It is placed at full size; scan stitching,
-the clock tree, routing, GDS and a whole sign-off run are still to come, and
-the open items stand in `signoff/pending`.
+**The design is not signed off.** It is routed at full size with full scan.
+The last whole sign-off run (commit 1b5e228) passed 27 checks and failed
+electrical (seven pins over the slew bound) and mutants (25 of 30 on a loaded
+machine, 26 on the others); a later partial run on f0049c0 leaves three pins
+over the slew bound, which stand in `signoff/pending`. See
+`runs/05_whole_signoff.rst`. RTL is frozen at commit
+ca8938c: later RTL changes need a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
+Figures through the SRAM rest on its typical-only model and are estimates.
+
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| `dec_clk` at ss, 1.60 V, 100 C, OCV 5%, 0.3 ns uncertainty | WNS >= 0 | placed WNS 0.00 ns, TNS 0.00 ns, worst slack +0.07 ns (ideal clocks, estimate through the SRAM model) | 9198126, `make place-def`, runs/02 |
-| hold at ff | >= 0 | not measured (no hold repair yet) | |
-| frame cycles, largest 8PSK frame, eight iterations | 42,000 | 40,885 | 87a8c65, `make bench` |
-| cells | planned 90,000 in the plan, 180,000 ceiling | 57,754 synthesized, 87,030 placed | 9198126, runs/01 and 02 |
-| outline | 7 mm2, near 1.3:1 | 6.18 mm2, 2,880 x 2,147 um (1.34:1) | 9198126, `make place-def` |
-| utilization at the start of placement | 55% | 55.2% | 9198126, `make check-floorplan` |
-| `dec_clk` insertion, skew | 4.5 ns, 0.6 ns | not measured in the committed flow | |
-| static IR drop, 6 mW per SRAM | 3% per rail | not measured; 1.7% by the grid derivation in doc/floorplan.rst (estimate) | |
-| IHP SG13G2 reference synthesis | fourteen 2P macros | 106,581 cells | 49013c2, `make synth-ihp`, runs/01 |
-| bit-identical output, IHP and sky130 netlists | all workloads | not run | |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (survivors change nothing at the ports); control 17 of 20 | working tree after 1da21c4, `signoff run --only bench,mutants` |
+| `dec_clk` setup at ss, 1.60 V, 100 C, OCV 5%, 0.3 ns uncertainty | slack >= 0 | worst slack +0.553 ns at ss in both modes, TNS 0 (sign-off, SPEF) | f0049c0, `signoff run --only ...`, runs/05 |
+| hold at ff, 50 ps uncertainty | slack >= 0 | worst slack +0.123 ns (sign-off, every corner and mode) | f0049c0, `signoff run --only ...`, runs/05 |
+| frame cycles, largest 8PSK frame, eight iterations | 42,000 | 40,885 | f0049c0, `make bench` |
+| cells | planned 90,000 in the plan, 180,000 ceiling | 57,827 synthesized, 91,810 in the routed layout | ca8938c, runs/01 and 05 |
+| outline | 7 mm2, near 1.3:1 | 6.49 mm2, 2,880 x 2,253.12 um (1.28:1) | f0049c0, `make check-floorplan` |
+| utilization at the start of placement, with scan | 55% | 55.4% | f0049c0, `make check-floorplan` |
+| `dec_clk` insertion, skew over all registers and SRAM clock pins | 4.5 ns, 0.6 ns | 4.11 ns, 0.523 ns (routed, SPEF, ss) | f0049c0, `make clock-check`, runs/04 |
+| port registers from their mean arrival | 2% of the period (0.2 ns) | 0.134 ns | f0049c0, `make clock-check` |
+| static IR drop, 6 mW per SRAM | 3% per rail | 1.07%, 19.2 mV at 388 mW, fed at the 78 strap ends of each net (estimate) | f0049c0, `signoff run --only ...`, runs/05 |
+| router violations, DRC, LVS | 0 | 0 router violations; DRC and LVS pass (SRAM a black box), run 05 at 1b5e228 | f0049c0, `signoff run --only ...`, runs/05 |
+| full scan, 16 chains | every flop | 25,464 flops in 15 chains of 1,682 to 1,685 on `dec_clk` and one of 217 on `hclk`; shift simulation passes | f0049c0, `make scan-shift` |
+| no unknown control output after reset | four-state | passes on the RTL and the final netlist | f0049c0, `make reset-x` |
+| equivalence of the final netlist and the RTL | proved | EQUIVALENT | f0049c0, `make equivalence` |
+| IHP SG13G2 reference synthesis | fourteen 2P macros | 106,489 cells, 25,464 registers | 1b5e228, `make synth-ihp`, doc/port.rst |
+| bit-identical output, IHP and sky130 netlists | all workloads | 12 of 12 runs, 47,568 identical words | 1b5e228, `make port-result`, doc/port.rst |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion) | 3e0c8a8, `make function` |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 17 of 20 | 3e0c8a8, `make function` |
 
 ## Building and testing
 
@@ -41,20 +54,23 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/kanab_fec.toml --only lock,design,bench,mutants`,
-synthesis and placement at full size, `signoff run --early` on the placed
-DEF, the equivalence check of the synthesized netlist against the RTL, and
-the floorplan check, once on the placed design and once on a DEF with a pin
-on the wrong edge, where it must fail. Other targets:
+It runs `signoff run signoff/kanab_fec.toml --only lock,design,bench,coverage,mutants`,
+synthesis, placement and `signoff run --early` on the placed DEF, the flow
+through detailed routing to GDS at full size, sign-off's constraint, macro,
+grid, routing and slack checks on the routed layout, the equivalence check of
+the final netlist against the RTL, the clock tree check, the port result,
+and the floorplan and scan check. Each own check is also run once on a bad
+input, where it must fail. Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | the reference model's self-checks, the format rules, and a comparison of `tests/cases` with a fresh run of the generator |
 | `make bench` | the testbench on the RTL under sign-off |
 | `make synth`, `make synth-ihp` | synthesis for sky130 and the IHP reference |
-| `make place-def`, `make place-picture` | floorplan and placement, DEF and picture |
-| `make early` | sign-off's constraint and tap checks on the placed design |
-| `make signoff` | the whole sign-off run (needs a routed layout, not there yet) |
+| `make finish`, `make final-picture` | the flow from the netlist to GDS, and a picture of the routed layout |
+| `make clock-check`, `make check-floorplan` | insertion, skew and port-register spread; outline, utilization, keep-outs, pin sides, macro orientation, chains and routing layers |
+| `make scan-shift`, `make reset-x`, `make port-result` | the scan shift through all 16 chains, the four-state reset simulation, the IHP against sky130 port result |
+| `make signoff` | from a clean checkout to GDS, the whole sign-off run (recorded in `runs/signoff.csv`), then the project's own checks |
 
 `build/` takes every generated file.
 
@@ -64,7 +80,9 @@ on the wrong edge, where it must fail. Other targets:
 |---|---|
 | `doc/plan.rst` | the specification: code, formats, decoding arithmetic, memory map, throughput, clocks and modes |
 | `doc/interface.rst` | ports, protocols, registers, resets |
-| `doc/floorplan.rst` | outline, macro places, keep-outs, pins and the power grid |
+| `doc/floorplan.rst` | outline, macro places, keep-outs, pins, the clock tree and the power grid |
+| `doc/port.rst` | the port note: what differs from the IHP reference, and the port result |
+| `doc/integration.rst` | what the chip needs from the block |
 | `doc/design_review.rst` | the review table |
 | `doc/verification.rst` | test cases and the testbench |
 | `rtl/` | the RTL; `rtl/sky130` and `rtl/ihp` hold the only kit-specific wrappers |
