@@ -86,6 +86,14 @@ the clock tree. The trial global route at commit 9198126 overflowed
 (GRT-0116, 12,459 gcell edges, worst 281% at (2401, 1476) um at the mouth of
 the north macro row), which run 03 cured by closing the channels.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ca8938c, after the runs above named the window
+buffer and forward-valid registers for sign-off's comparison. Coverage is
+100% of lines and branches there, and mutants meet both bars. A later RTL
+change needs a reason from a report, a review or a failing test.
+
 Sign-off runs
 -------------
 
