@@ -436,10 +436,18 @@ Mutants
 -------
 
 ``signoff run signoff/kanab_fec.toml --only lock,design,bench,mutants``
-catches 26 of the 30 mutants drawn over all modules (bar 26) and 17 of the 20
-in control logic (bar 14). One drawn mutant was proved equivalent and one was
-set aside as an idle RAM pin, and both were redrawn. The survivors change
-nothing at the ports, for these reasons:
+caught 26 of the 30 mutants drawn over all modules (bar 26) and 17 of the 20
+in control logic (bar 14) at commit 3e0c8a8. One drawn mutant was proved
+equivalent and one was set aside as an idle RAM pin, and both were redrawn.
+
+Since commit ca8938c, which gave the window buffer's 10,240 entries their own
+registers, the proof for mutant 0 (``u_descriptor.done`` never reset) no
+longer ends within the check's minute, so it stays a survivor and the figure
+is 25 of 30 (runs at 1b5e228 and in CI at dd0fcdb). ``done`` is loaded from
+the reset register ``decide`` on every clock edge, so inside the minimum
+reset of four cycles it takes 0 before any logic behind it leaves reset, and
+no port can show it. The row stands in ``signoff/pending``. The other
+survivors change nothing at the ports, for these reasons:
 
 .. list-table::
    :header-rows: 1

@@ -41,7 +41,7 @@ Figures through the SRAM rest on its typical-only model and are estimates.
 | IHP SG13G2 reference synthesis | fourteen 2P macros | 106,489 cells, 25,464 registers | 1b5e228, `make synth-ihp`, doc/port.rst |
 | bit-identical output, IHP and sky130 netlists | all workloads | 12 of 12 runs, 47,568 identical words | 1b5e228, `make port-result`, doc/port.rst |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion) | 3e0c8a8, `make function` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 17 of 20 | 3e0c8a8, `make function` |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30 since ca8938c (the proof for one equivalent mutant no longer ends in time; listed in `signoff/pending`), control 17 of 20 | dd0fcdb, `make function` in CI |
 
 ## Building and testing
 
