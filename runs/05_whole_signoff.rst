@@ -34,11 +34,12 @@ routing, antenna, drc (3,531 s) and lvs. Two failed::
     FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
                        note: survivor 0 (all): rtl/fec_descriptor.sv:218: u_descriptor.done is never reset
 
-Mutant 0 was proved equivalent and replaced in every earlier run (26 of 30).
-This run shared the machine with two flow runs and a gate-level simulation,
-and its proof did not finish within the minute that the check allows. We
-leave no pending row for it, since the check passes when the proof
-finishes.
+Mutant 0 was proved equivalent and replaced in every run before ca8938c
+(26 of 30). Since that commit the window buffer's entries are 10,240 named
+registers, and the proof does not end within the minute that the check
+allows; a clean-clone CI run at dd0fcdb gave the same 25 of 30. The mutant
+changes no output (``doc/verification.rst``), so the figure stands in
+``signoff/pending`` with that reason.
 
 For the slews, repair now aims 30% under the bound instead of 20%.
 

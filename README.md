@@ -12,9 +12,10 @@ ported from IHP SG13G2 to sky130_fd_sc_hd and runs at 100 MHz.
 
 **The design is not signed off.** It is routed at full size with full scan.
 The last whole sign-off run (commit 1b5e228) passed 27 checks and failed
-electrical (seven pins over the slew bound) and mutants (25 of 30 on a loaded
-machine, 26 on the others); a later partial run on f0049c0 leaves three pins
-over the slew bound, which stand in `signoff/pending`. See
+electrical (seven pins over the slew bound) and mutants (25 of 30, where the
+proof for one equivalent mutant no longer ends in time); a later partial run
+on f0049c0 leaves three pins over the slew bound. Both stand in
+`signoff/pending`. See
 `runs/05_whole_signoff.rst`. RTL is frozen at commit
 ca8938c: later RTL changes need a reason from a report, a review or a failing
 test.
