@@ -1,61 +1,352 @@
 Kanab-FEC integration notes
 ===========================
 
-The block is one hard macro, ``kanab_fec``, with its pins on met2 and met3 at
-the die edges and its supplies on met5 straps fed at both ends. These notes
-list what the chip around it must provide. Ports and registers are in
-``interface.rst``.
+The block is one hard macro, ``kanab_fec``, laid out flat on sky130_fd_sc_hd
+with fourteen ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. Its outline
+is a rectangle of 2,880 x 2,413.6 um (6.95 mm2, 1.19 : 1), and it holds
+134,606 placed cells. The ports and registers are specified in
+``interface.rst`` and the floorplan in ``floorplan.rst``. Unless another
+source is named, the figures below come from the routed layout that passed
+sign-off in run 07 (commit a61a452).
+
+Signal pins touch the die edge, on met2 along the north and south edges and
+on met3 along the west and east edges. The supplies enter on met5 at the west
+and east edges. The places below are those of the run 07 layout, in um from
+the southwest corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - place on the edge
+   * - ``dec_clk``, ``dec_rst_n``
+     - north, at the west corner
+     - met2
+     - x 18.6 to 19.6
+   * - ``dmd_*`` (51 pins)
+     - west
+     - met3
+     - y 1,466.4 to 1,586.1
+   * - ``fs_*`` (50 pins)
+     - east
+     - met3
+     - y 1,632.3 to 1,704.4
+   * - ``h*``, ``irq`` (97 pins)
+     - south
+     - met2
+     - three groups, x 437.2 to 491.5 (57 pins), 2,354.5 to 2,361.0 (8)
+       and 2,830.2 to 2,858.7 (32)
+   * - ``scan_*``, ``test_mode`` (34 pins)
+     - south
+     - met2
+     - x 446.4 to 2,402.4, at the mouths of the south channels
+   * - ``VDD``, ``VSS``
+     - west and east
+     - met5
+     - 84 strap ends a net, y 30.6 to 2,386.0
 
 Clocks
 ------
 
-- ``dec_clk`` (100 MHz) enters at the northwest corner, ``hclk`` (40 MHz) on
-  the south edge. The two are asynchronous; every crossing inside the block
-  is a synchronizer or a four-phase handshake with held data.
-- Port budgets count from the mean clock arrival at the block's port
-  registers, so the chip's tree must deliver the clock to the block pin early
-  by the block's own insertion. The mean arrival at the port registers of
-  the routed block (commit a61a452, sign-off figures ``clock_arrival_*``) is:
+``dec_clk`` (100 MHz) enters at the northwest corner and ``hclk`` (40 MHz) on
+the south edge. The two are asynchronous. Every crossing inside the block is
+a two-stage synchronizer or a four-phase handshake with held data, so the
+chip needs no phase relation between them. In shift both run at 25 MHz, also
+without a fixed phase.
 
-  .. list-table::
-     :header-rows: 1
+The port budgets count from the mean clock arrival at the block's port
+registers. The chip's tree must therefore reach the block's clock pin earlier
+than the chip's registers at the interface by that arrival, so that both sides
+see the same edge. Sign-off measured these mean arrivals on the extracted
+layout of run 07 at a61a452 (figures ``clock_arrival_*``). They are the same
+in both modes.
 
-     * - clock
-       - ss, 1.60 V, 100 C
-       - tt, 1.80 V, 25 C
-       - ff, 1.95 V, -40 C
-     * - ``dec_clk``
-       - 4.11 ns
-       - 2.33 ns
-       - 1.58 ns
-     * - ``hclk``
-       - 1.82 ns
-       - 1.04 ns
-       - 0.72 ns
-- In shift both clocks run at 25 MHz.
+.. list-table:: Mean clock arrival at the port registers, run 07
+   :header-rows: 1
+
+   * - clock
+     - ss, 1.60 V, 100 C
+     - tt, 1.80 V, 25 C
+     - ff, 1.95 V, -40 C
+   * - ``dec_clk``
+     - 4.11 ns
+     - 2.33 ns
+     - 1.58 ns
+   * - ``hclk``
+     - 1.82 ns
+     - 1.04 ns
+     - 0.72 ns
+
+In run 07 the ``dec_clk`` port registers stand at ss within 0.177 ns of their
+mean and the ``hclk`` ones within 0.035 ns. The latest arrival at any
+``dec_clk`` sink is 4.168 ns at ss (``make clock-check``, run 07), against
+the specification's 4.5 ns.
+
+The chip's logic outside the block may take the following part of the period
+in functional mode. For an input it runs from the clock edge at the mean
+arrival to the block pin, and for an output from the block pin to the chip's
+capturing register, its setup included.
+
+.. list-table:: Port budgets in functional mode
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - into the block
+     - out of the block
+   * - demapper (``dmd_valid``, ``dmd_sof``, ``dmd_data`` in, ``dmd_ready``
+       out)
+     - ``dec_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - frame store (``fs_ready`` in, ``fs_valid``, ``fs_addr``, ``fs_data``
+       out)
+     - ``dec_clk``
+     - 5.5 ns
+     - 5.5 ns
+   * - AHB-Lite (slave inputs and ``hresetn`` in, ``hrdata``,
+       ``hreadyout``, ``hresp``, ``irq`` out)
+     - ``hclk``
+     - 10 ns
+     - 12 ns
+   * - scan data, chains 0 to 14
+     - ``dec_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - scan data, chain 15
+     - ``hclk``
+     - 4.5 ns
+     - 4.5 ns
+
+The minimum is 0 in both directions. An input must not change before the
+clock edge, and the chip's capturing register may need no more hold time than
+its path from the pin provides. The block was timed with a
+``sky130_fd_sc_hd__buf_4`` driving each input, 10 fF on each output and a
+transition limit of 0.5 ns. A weaker driver or a heavier load uses margin that
+these figures do not show. In run 07 the worst output path kept 1.387 ns of
+setup slack at ss (``fs_data[20]``) and 0.229 ns of hold slack at ff
+(``hrdata[31]``).
 
 Resets
 ------
 
-- ``dec_rst_n`` may assert at any time; its release is synchronized inside.
-  Hold it low for at least four ``dec_clk`` cycles.
-- ``hresetn`` must be released on an ``hclk`` edge by the bus's reset
-  controller, with the AHB inputs' 10 ns budget; it resets the AHB slave
-  directly, so the first transfer after release is taken.
-- Either reset may be applied alone.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - assertion
+     - release
+     - clears
+   * - ``dec_rst_n``
+     - 4 ``dec_clk`` cycles
+     - at any time
+     - at any time, synchronized to ``dec_clk`` inside the block by two
+       stages
+     - the loader, descriptor, lanes, packer, counters and the decoder side of
+       both crossings. A frame in flight is lost.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - at any time
+     - on an ``hclk`` edge, within the AHB input budget of 10 ns, because it
+       reaches the slave without a synchronizer
+     - the AHB slave, every register and the bus side of both crossings
+
+The minimum times are counted in edges of the running clock, as the testbench
+applies them. While ``dec_rst_n`` is low and for two cycles after its release,
+``dmd_ready`` and ``fs_valid`` are low. While ``hresetn`` is low,
+``hreadyout`` is high and ``hresp`` and ``irq`` are low, and a transfer
+started on the first ``hclk`` edge after its release is taken.
+
+Either reset can be applied alone. The other domain keeps running, and the
+crossings recover within the copy latency of 30 ``dec_clk`` plus 6 ``hclk``
+cycles. What the registers and counters show after each reset alone is
+specified in ``interface.rst``. Both resets can also be asserted together,
+each for at least its minimum. The block has no power-on reset, so both
+must be asserted after power-up. The testbench applies each reset alone in
+mid-traffic and both together, at the minimum lengths (``test=dec_reset``,
+``test=bus_reset``, ``test=both_resets``).
 
 Test
 ----
 
-- ``test_mode`` high makes the synchronized decoder reset follow its pin.
-  Hold both reset pins high while shifting.
-- ``scan_en`` selects shift. The 16 chains and their domains are listed in
-  ``interface.rst``.
+The block has full scan in 16 chains, each within one clock domain, with
+25,534 flops in all. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-Power
+.. list-table:: Scan chains of the run 07 layout
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0, 6, 10, 13
+     - ``dec_clk``
+     - 1,687
+   * - 1 to 5, 7 to 9, 11, 12
+     - ``dec_clk``
+     - 1,688
+   * - 14
+     - ``dec_clk``
+     - 1,689
+   * - 15
+     - ``hclk``
+     - 217
+
+The tester applies this protocol:
+
+- ``test_mode`` is high for the whole test. The decoder's synchronized reset
+  then follows ``dec_rst_n`` directly, so shifted data cannot reset a chain.
+- ``dec_rst_n`` and ``hresetn`` are held high while shifting.
+- ``scan_en`` high shifts each chain by one bit on each rising edge of its
+  clock. It also opens the eleven clock gates through their test enable.
+- Both clocks run at 25 MHz. A pattern takes 1,689 ``dec_clk`` cycles to
+  load, and 217 cycles are enough on ``hclk``.
+- In shift, ``scan_in`` and ``scan_out`` have 10 ns against the clock of
+  their chain, and ``scan_en`` and ``test_mode`` have 10 ns against
+  ``dec_clk``. The functional ports keep their functional budgets.
+- ``scan_en`` low with ``test_mode`` high captures as in functional mode.
+
+In functional mode ``scan_en`` and ``test_mode`` are tied low, and
+``scan_in`` must be driven, to either level. ``scan_out[n]`` follows the last
+flop of chain ``n``, which has an asynchronous reset and drives no other port,
+so it is known from reset on and toggles with the logic. The chip can leave
+it open.
+
+Sign-off timed the shift mode at all three corners in run 07 (setup slack
+7.571 ns at ss, hold slack 0.104 ns at ff). ``make scan-shift`` shifted a
+pattern through all 16 chains of the final netlist without delays, and the
+scan enable tree reaches all 25,545 scan enable pins of the flops and clock
+gates with a worst transition of 0.314 ns. We did not simulate capture, and
+the project makes no test patterns.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V. Both enter only
+at the ends of the met5 straps on the west and east die edges, 84 ends a net
+(42 straps, each fed at both ends). The regular straps are 6.0 um wide at a
+pitch of 60 um a net, with ``VDD`` and ``VSS`` alternating every 30 um, and
+four pairs of 1.74 um straps lie over the power bars of the turned SRAMs.
+``signoff/power_sources.toml`` lists each end. The SRAM supplies and the
+wells are tied to the same pair inside the block.
+
+The chip's grid must meet each strap end on both edges. The block's IR
+figure assumes ideal supplies at all 84 ends of each net, and a strap fed at
+one end drops four times as much at its far end as a strap fed at both ends
+drops at its middle.
+
+The specification allows a static drop of 3% (54 mV) on each rail, and in a
+hierarchy the block's drop and the chip's drop add. Sign-off measured the
+drop inside the block at the workload's power of 414.4 mW (run 07 at a61a452,
+an estimate, see below):
+
+.. list-table:: Static IR drop and the chip's share
+   :header-rows: 1
+
+   * - rail
+     - drop in the block
+     - share of the 3%
+     - left for the chip's grid
+   * - ``VDD``
+     - 18.2 mV (1.01%)
+     - 34%
+     - 35.8 mV (1.99%)
+   * - ``VSS``
+     - 17.3 mV (0.96%)
+     - 32%
+     - 36.7 mV (2.04%)
+
+The worst point is at XB3 in the south row. The chip's grid must keep its
+drop from the supply to the block's strap ends within the last column. At
+that power the block draws about 230 mA, an estimate for the same reason.
+
+Keep-out and halo
+-----------------
+
+The block's wires run in the 20 um margin between its core and its edge,
+and the ``dec_clk`` input runs on met3 along the north edge. The chip's wires
+therefore reach each pin straight from outside on the pin's layer, and the
+chip's other shapes keep the layer's spacing from the block's outline.
+
+We recommend a halo of 20 um on each side, in which the chip places no cells
+and routes freely. It is sized for the densest pin groups of the run 07
+layout, where a wire from a wider spread of chip logic needs its own track
+along the edge to reach its pin. A cell row would take met1 there for its
+rails and pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - densest group
+     - tracks along the edge
+     - width needed
+   * - south
+     - 64 pins on 59 um (x 437 to 496)
+     - met1 (0.34 um pitch) and met3 (0.68 um), 4.4 a um
+     - 14.5 um
+   * - west
+     - 51 pins on 120 um
+     - met2 (0.46 um pitch) and met4 (0.92 um), 3.3 a um
+     - 15.6 um
+   * - east
+     - 50 pins on 72 um
+     - met2 and met4
+     - 15.3 um
+
+Rounded up to 20 um, the halo also leaves room on the west and east for the
+met5 connections to the strap ends.
+
+The chip routes nothing over the block. The block's signal wires cover its
+whole area on met1 to met4 (6.88 m in run 07), and met5 carries its straps
+across the full width. A chip wire over the block would also load block
+wires beyond what the block's extraction included. The chip's met5 straps
+beside the block line up with the block's strap ends, since those ends are
+the block's only supply pins.
+
+What the chip must add
+----------------------
+
+- Metal fill and density. The block's GDS holds no metal fill, because the
+  flow's fill step only copied the database, and its DRC run did not check
+  density (run 07). The chip's fill must cover the block's area and its
+  density check must include it. Fill adds capacitance that the block's
+  extraction did not see, and the block's setup slack at ss is 0.036 ns
+  (run 07), so the block must be extracted and timed again with its fill.
+- An antenna check at the edge. The block's antenna check (no net over a
+  rule in run 07) saw only the wires inside the block. A chip wire to an
+  input pin adds to the antenna ratio of the cell inputs behind that pin, and
+  only 14 of the 234 signal pin nets have a diode inside the block. The chip
+  must check each net that crosses the edge with the chip's wires included,
+  and add a diode on its side where a rule breaks.
+- DRC and LVS inside the SRAMs. The block's DRC and LVS treated the SRAM as a
+  black box, so the chip's checks of the merged layout are the first to look
+  inside the fourteen macros.
+
+The typical-only SRAM model
+---------------------------
+
+The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` one timing and power
+view, at the typical corner (1.8 V, 25 C). We time the macro with that view
+at all three corners, derated by 0.90 early and 1.10 late, which is twice the
+OCV of the cells. These figures rest on it and are estimates:
+
+- Every timing path into or out of an SRAM, above all the half cycle from the
+  falling edge to the bank's read register. In run 07 the worst hold at ss
+  (0.381 ns) ends at an SRAM data input, and the worst transition (0.429 ns
+  against 0.5 ns) is at an SRAM address pin, whose limit of 0.04 ns in the
+  view is replaced by the 0.5 ns of the constraints. The worst setup path
+  (+0.036 ns) lies between lane registers and does not touch an SRAM.
+- The SRAM power, 6 mW for each macro (84 mW) by the specification. Sign-off
+  adds the view's 61.1 mW at the workload, so the 414.4 mW of run 07
+  counts the macros twice (145.1 mW for the fourteen).
+- The static IR drop above, which uses that power.
+- The load of the SRAM clock pins on the tree, which enters the clock
+  arrivals above.
+
+Views
 -----
 
-- One supply pair, VDD and VSS at 1.8 V, on the met5 straps at the west and
-  east edges. The grid is sized for a static drop of 3% with 6 mW for each
-  SRAM (``floorplan.rst``); the chip's own grid adds its drop on top, so the
-  3% is the block's share only if the chip budgets its own separately.
+The views and how each was built and checked are listed in the next revision of these notes.
