@@ -8,110 +8,124 @@ build is kept as a synthesis reference for the design that shipped on that
 kit, and is never laid out. The steps and the tools that run them are listed
 in ``tools/README.rst``.
 
-The two builds
---------------
+Both builds run the same synthesis script on ``constraints/func.sdc``. The
+clocks, uncertainties, the 5% OCV derate, the port budgets, the loads, the
+reset and crossing exceptions and the case analysis are the same text in
+both. Both libraries count time in ns and capacitance in pF, so
+``set_load 0.010`` is 10 fF in each.
+
+What differs from the reference
+-------------------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 24 24 36
 
    * - item
      - sky130 (the port)
      - IHP SG13G2 (reference)
-   * - SRAM macro
+     - reason
+   * - SRAM macro, in ``fec_sram_512x32``
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``, one read-write and one read
        port, active-low selects, write mask tied high
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``, port A read-write with its bit
        mask tied high, port B read only, BIST inputs off, both delay pins
-       tied high as the macro's datasheet requires
+       tied high
+     - Each kit's 512 x 32 macro with a read-write and a read port, which the
+       bank map needs. The IHP delay pins are tied high as the macro's
+       datasheet requires.
    * - unused port of the channel banks
      - port 1 with ``clk1`` tied low and ``csb1`` held high
      - port B with ``B_CLK`` on the clock and ``B_MEN`` held low
-   * - clock gate
+     - The channel banks read and write through port 0 alone. On sky130 the
+       port 1 clock pin sits on the macro edge farthest from the bank
+       registers, and before it was tied it set the latest arrival of the
+       tree, 4.109 ns at ``u_core.g_chan_bank[3].u_bank.u_sram.u_macro/clk1``
+       in the layout of run 06 (61a416a). The reference is never laid out
+       and has no tree to shorten. The extrinsic banks use port 1 in both
+       builds.
+   * - clock gate, in ``fec_clock_gate``
      - ``sky130_fd_sc_hd__sdlclkp_4``
      - ``sg13g2_slgcp_1``
-   * - cells
+     - Each kit's latch-based gate with a scan test enable.
+   * - standard cells
      - sky130_fd_sc_hd
      - sg13g2_stdcell
-   * - synthesis corner
-     - ss, 1.60 V, 100 C
-     - slow, 1.08 V, 125 C
-   * - SRAM timing view
-     - typical, 1.8 V, 25 C (the only one the kit has), in a copy without
-       its 0.04 ns slew limit
-     - slow, 1.08 V, 125 C, as the kit gives it
-   * - LEF for the wire estimate
-     - the flow platform's technology and cell LEF, and a copy of the SRAM
-       LEF with an antenna gate area on every input
-     - the kit's technology, cell and SRAM LEF
-   * - constraints
-     - ``constraints/func.sdc``
-     - ``constraints/func.sdc``, with the port driver and the SRAM master
-       set to IHP names before it is read
-   * - synthesized size, commit a61a452
-     - 88,626 cells, 25,534 registers, 5.111 mm2 with the macros
-     - 143,394 cells, 25,534 registers, 4.473 mm2 with the macros
-   * - slack by the synthesis estimate
-     - 0.15 ns
-     - 0.05 ns
-
-Both syntheses keep every register by name and polarity, so the two
-netlists hold the same 25,534 registers.
-
-The channel banks read and write through port 0 alone. In the sky130 wrapper
-their port 1 has its clock tied low and its select held inactive, so that
-pin leaves the clock tree. The port 1 clock pin sits on the macro edge
-farthest from the bank's registers, and it set the latest clock arrival of
-the tree, 4.109 ns at ``u_core.g_chan_bank[3].u_bank.u_sram.u_macro/clk1`` in
-the last routed layout. The IHP wrapper keeps port B on the clock and idles
-it with ``B_MEN`` low, because the reference is never laid out and has no
-tree to shorten. The extrinsic banks use port 1 in both builds.
-
-Constraints that differ from the reference
-------------------------------------------
-
-The clocks, uncertainties, the 5% OCV derate, the port budgets, the loads,
-the reset and crossing exceptions and the case analysis are the same text in
-both builds. Both libraries count time in ns and capacitance in pF, so
-``set_load 0.010`` is 10 fF in each. What differs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - constraint
-     - sky130
-     - IHP reference
-     - reason
-   * - port driver (``set_driving_cell``)
-     - ``sky130_fd_sc_hd__buf_4``
-     - ``sg13g2_buf_4``
-     - The specification names the sky130 buffer. A driving cell must come
-       from a library that synthesis reads, so the reference takes its own
-       kit's buffer of the same strength.
-   * - timing corner
+     - The kit of each build.
+   * - timing corner of the cells
      - ss, 1.60 V, 100 C
      - slow, 1.08 V, 125 C
      - sky130 is closed at the specification's corner. The IHP kit has no
        slow view at 100 C, so the reference uses its slow corner.
+   * - SRAM timing view
+     - typical, 1.8 V, 25 C, the only one the kit has, in a copy without
+       its 0.04 ns slew limit on the address and mask pins
+     - slow, 1.08 V, 125 C, as the kit gives it (0.595 ns and 1.0 ns on its
+       pins)
+     - No sky130 cell reaches 0.04 ns. Both builds are held to the shared
+       ``set_max_transition 0.5``, which is also tighter than every limit of
+       the IHP view.
    * - SRAM derate, 0.90 early and 1.10 late
      - on a typical view
      - on a slow view
      - The line is shared, and its reason (a typical-only view) holds on
        sky130 alone. On the reference it only adds margin.
-   * - SRAM slew limit
-     - 0.04 ns on address and mask pins removed from the Liberty copy
-     - kit view unchanged (0.595 ns and 1.0 ns on its pins)
-     - No sky130 cell reaches 0.04 ns. Both builds are held to the shared
-       ``set_max_transition 0.5``, which is also tighter than every limit of
-       the IHP view.
+   * - port driver (``set_driving_cell``)
+     - ``sky130_fd_sc_hd__buf_4``
+     - ``sg13g2_buf_4``
+     - The specification names the sky130 buffer. A driving cell must come
+       from a library that synthesis reads, so the reference takes its
+       kit's buffer of the same strength.
+   * - SRAM master named in the constraints
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - The derate lines find the SRAM by its master. The constraints hold
+       the sky130 names, and the reference synthesis sets both names before
+       it reads them.
+   * - LEF for the wire estimate
+     - the flow platform's technology and cell LEF, and a copy of the SRAM
+       LEF with an antenna gate area of 0.06 um2 on every input
+     - the kit's technology, cell and SRAM LEF
+     - sky130 synthesis reads the LEF that the layout uses. The antenna
+       area matters only to the layout's antenna check. The reference is
+       never laid out.
    * - cells kept out
      - ``probe_p_8``, ``probec_p_8``, ``lpflow_*``
      - ``sg13g2_lgcp_1``, ``sg13g2_sighold``, ``sg13g2_dfrbp_2``
      - Each list is the one that OpenROAD-flow-scripts' platform for the kit
        keeps out. The IHP list leaves ``sg13g2_slgcp_1`` usable because the
        clock-gate wrapper instantiates it.
+   * - checks beyond synthesis
+     - shift mode (``constraints/shift.sdc``), hold at the fast corner, the
+       layout flow's settings and the sign-off configuration
+     - none
+     - The reference is never laid out, so only its synthesis at the slow
+       corner in functional mode is compared.
 
-Hold at the fast corner is not checked on the reference, because it is
-never laid out.
+Synthesis results
+-----------------
+
+.. list-table:: Synthesis at commit a61a452
+   :header-rows: 1
+
+   * - figure
+     - sky130
+     - IHP SG13G2
+   * - cells
+     - 88,626
+     - 143,394
+   * - registers
+     - 25,534
+     - 25,534
+   * - area with the macros
+     - 5.111 mm2
+     - 4.473 mm2
+   * - slack by the synthesis estimate
+     - 0.15 ns
+     - 0.05 ns
+
+Both syntheses keep every register by name and polarity, so the two
+netlists hold the same 25,534 registers.
 
 Bit-identical output
 --------------------
