@@ -126,7 +126,7 @@ Ports
      - 16
      - 
      - south
-     - chain outputs, low until the chains are stitched
+     - chain outputs, each driven by the last register of its chain
 
 Demapper input
 --------------
