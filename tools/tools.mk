@@ -178,30 +178,8 @@ clock-check-bad:
 	  echo "clock-check-bad: the check passed a database with an unclocked SRAM"; exit 1; fi
 	grep -h "fault:\|CLOCK TREE" $(BUILD_DIR)/ci/clock_check_bad.log
 
-# HAND-OFF VIEWS
-# GDS, netlist, SPEF and SDC come from the flow's last stage, Liberty from one
-# session a corner, and the LEF abstract with the slow one. The views' SDC
-# drops the port driving cells, which would count into every arc.
-VIEWS_DIR = $(BUILD_DIR)/kanab_fec/views
-VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-
-.PHONY: views
-views: finish
-	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/kanab_fec.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/kanab_fec.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/kanab_fec.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/kanab_fec.sdc
-	grep -v '^ *set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEWS_DIR)/kanab_fec_views.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  env CORNER=$$corner CORNER_LIBS="$(SKY130_CELLS)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
-	  DB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
-	  VIEW_SDC=$(VIEWS_DIR)/kanab_fec_views.sdc LIB_OUT=$(VIEWS_DIR)/kanab_fec_$$corner.lib \
-	  $$(test $$corner = ss_100C_1v60 && echo LEF_OUT=$(VIEWS_DIR)/kanab_fec.lef) \
-	  $(LAYPNR) -exit $(KANAB_ROOT)/flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || \
-	  { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	ls -l $(VIEWS_DIR)
+# The hand-off views have their own include.
+include $(KANAB_ROOT)/tools/views.mk
 
 # The equivalence check has its own include.
 include $(KANAB_ROOT)/tools/eqcheck.mk
