@@ -349,4 +349,86 @@ OCV of the cells. These figures rest on it and are estimates:
 Views
 -----
 
-The views and how each was built and checked are listed in the next revision of these notes.
+``make views`` builds every view from the routed layout into
+``build/kanab_fec/views`` and then reads each one back. The SPEF views and
+the figures that the constraints are held to come from a sign-off run of the
+slack check on the same layout (``signoff run --only slack``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - built from
+     - read back
+   * - layout
+     - ``kanab_fec.gds``
+     - the flow's last stage, with the SRAM layout merged in
+     - one top cell, whose extent equals the DEF outline, and 14 SRAM
+       instances whose cell holds its layout
+   * - abstract
+     - ``kanab_fec.lef``
+     - the routed database. Every layer from met1 to met4 is blocked over the
+       whole outline, the signal pins carry their antenna figures, and
+       ``VDD`` and ``VSS`` are given as their full met5 straps, with met5 open
+       between them
+     - read into a fresh database with the technology LEF. Size and class,
+       236 pins against the 236 ports of the DEF, signal pins on met2 and met3
+       only, supplies on met5 only
+   * - timing, ss 1.60 V 100 C, tt 1.80 V 25 C, ff 1.95 V -40 C
+     - ``kanab_fec_<corner>.lib``
+     - the routed database with that corner's SPEF and functional
+       constraints, less the port driving cells, in one session for each
+       corner, so that the fast view never takes slow figures
+     - read into the timer as the only cell of a small top that links every
+       port. 89 of the 131 data inputs reach a check (the others are unread
+       or timed by a bound alone) and all 101 outputs are driven from a
+       block clock
+   * - netlist
+     - ``kanab_fec.v``
+     - the routed database, without fill, tap and decap cells. The antenna
+       diodes stay, so that the SPEF finds every pin it names
+     - read with the SPEF by the constraint check below, without a warning
+   * - parasitics, ss, tt and ff
+     - ``kanab_fec_<corner>.spef``
+     - sign-off's extraction of the same layout with the kit's rules for that
+       corner
+     - read with the netlist by the constraint check below
+   * - constraints, ``func`` and ``shift`` at each corner
+     - ``kanab_fec_<mode>_<corner>.sdc``
+     - ``constraints/<mode>.sdc`` read on the layout, then written back with
+       every port delay as a plain figure
+     - see below
+   * - IHP reference synthesis
+     - ``ihp_reference.rpt``
+     - the IHP SG13G2 synthesis of the same RTL at the slow corner (1.08 V,
+       125 C)
+     - cells, registers, area and slack are taken from the synthesis log
+
+The project's constraints count each port budget from the mean clock arrival
+at the port registers, through a reference pin that sign-off's own helper
+picks. The hand-off constraints carry no such call. Each delay is given from
+the clock port, with the arrival at the reference register added (early for
+``-min`` and late for ``-max``), so they hold for one corner and there is a
+file for each mode and corner. A plain timer reads them with the netlist and
+SPEF, and the check holds its worst setup and hold slack to sign-off's for
+that mode and corner, and its worst slack from the inputs and to the outputs
+to that of the project's own constraints, within 0.5 ps. At commit f8522ef,
+on the layout of the clean-clone run at 6717cb6, all 48 figures agreed, the
+largest gap being 0.061 ps (setup at tt, where sign-off reads the layout
+from its own database). ``make views-sdc-bad`` gives the slow functional file
+a setup uncertainty of 0.2 ns in place of 0.3 ns, and the comparison fails
+on it as it must.
+
+Not checked:
+
+- The timing views' arcs against a flat timing of the block inside a chip.
+  The write step warns that it leaves out the exceptions with ``-to``, which
+  are the clock-domain crossings, so the views can only be tighter than the
+  block.
+- The abstract's antenna figures, and density and DRC of the GDS beyond
+  sign-off's own run on the same layout.
+- The IHP reference netlist is not laid out. Its worst slack of -1.88 ns is
+  synthesis's figure with ideal clocks and wires by fan-out, before any
+  repair. Its estimate of a layout, with wires, tree and port buffers, meets
+  the 10 ns clock with 0.05 ns to spare.
