@@ -103,6 +103,17 @@ Placement figures use ideal clocks and placement parasitics.
      - 134,606 placed
      - 6.95 mm2 die, 54.9% at the start
 
+   * - `08 <08_clean_clone_and_views.rst>`_
+     - 6717cb6
+     - clean clone, ``make signoff``: SIGNOFF PASS, the same layout as run 07
+     - 0.00 (worst +0.036, sign-off)
+     - 0.00
+     - +0.104 at ff (sign-off)
+     - cleared by detailed routing
+     - 0
+     - 134,606 placed
+     - 6.95 mm2 die, 54.9% at the start
+
 Placed hold figures are the unrepaired ones, since hold is repaired after
 the clock tree. The trial global route at commit 9198126 overflowed
 (GRT-0116, 12,459 gcell edges, worst 281% at (2401, 1476) um at the mouth of
@@ -169,3 +180,9 @@ Sign-off runs
    * - a61a452
      - ``signoff run signoff/kanab_fec.toml --record`` (whole, two-step outer RTL)
      - SIGNOFF PASS, 29 checks; own checks pass on the same layout (runs/07)
+   * - 6717cb6
+     - ``make signoff`` from a clean clone (whole, ``--record``, then the own checks)
+     - SIGNOFF PASS, 29 checks, and every own check passes, in 52 min 43 s (runs/08)
+   * - f8522ef
+     - ``signoff run signoff/kanab_fec.toml --only slack`` in ``make views``
+     - slack passes; the hand-off constraints give sign-off's worst slack in all six modes and corners (runs/08)
