@@ -10,14 +10,14 @@ ported from IHP SG13G2 to sky130_fd_sc_hd and runs at 100 MHz.
 
 ![Routed layout, 2,880 x 2,413.6 um](runs/kanab_fec_routed.png)
 
-**Sign-off.** The whole sign-off run at commit a61a452 gave SIGNOFF PASS
-(29 checks), on the RTL frozen at c8b9b9e, which decodes outer rates from
-1/2 to 7/8 with two outer trellis steps a cycle (`runs/07_outer_rates_closure.rst`).
-The project's clock, floorplan, scan shift, reset and port-result checks
-pass on the same layout. `signoff/pending` is empty. The equivalence check
-of the final netlist (`make equivalence`) is recorded in run 07. The rate
-1/2 RTL before the change was signed off at 61a416a (`runs/06`).
-`make signoff` from a clean clone has not been run on this commit.
+**Sign-off.** The block is signed off. `make signoff` from a clean clone of
+commit 6717cb6 rebuilt it from the RTL to GDS and gave SIGNOFF PASS (29
+checks), and the project's clock tree, floorplan, scan shift, reset and port
+result checks passed on the same layout, in 53 minutes (`runs/08`). The
+layout repeats that of run 07 at a61a452 exactly, where the RTL frozen at
+c8b9b9e was first closed (`runs/07`). The rate 1/2 RTL before the outer-rate
+change was signed off at 61a416a (`runs/06`). `signoff/pending` lists what
+is still open, with its figure and cause.
 
 ## Targets and results
 
@@ -25,30 +25,32 @@ Figures through the SRAM rest on its typical-only model and are estimates.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| `dec_clk` setup at ss, 1.60 V, 100 C, OCV 5%, 0.3 ns uncertainty | slack >= 0 | worst slack +0.036 ns at ss in both modes, TNS 0 (sign-off, SPEF) | a61a452, `signoff run --record`, runs/07 |
-| hold at ff, 50 ps uncertainty | slack >= 0 | worst slack +0.104 ns (sign-off, every corner and mode) | a61a452, `signoff run --record`, runs/07 |
-| frame cycles, decoded format with the most cycles (format 11, 8PSK, rate 7/8), eight iterations | 42,000 | 39,189 | a61a452, `signoff run --record` (bench), runs/07 |
-| cells | planned 90,000 in the plan, 180,000 ceiling | 88,612 synthesized (sign-off count), 134,606 in the routed layout | a61a452, runs/07 |
-| outline | 7 mm2, near 1.3:1 | 6.95 mm2, 2,880 x 2,413.6 um (1.19:1; the width is set by the macro rows, see doc/floorplan.rst) | a61a452, `make check-floorplan`, runs/07 |
-| utilization at the start of placement, with scan | 55% | 54.9% | a61a452, `make check-floorplan`, runs/07 |
-| `dec_clk` insertion, skew over all registers and SRAM clock pins | 4.5 ns, 0.6 ns | 4.168 ns, 0.448 ns (routed, SPEF, ss) | a61a452, `make clock-check`, runs/07 |
-| port registers from their mean arrival | 2% of the period (0.2 ns) | 0.177 ns (own check and sign-off) | a61a452, `make clock-check`, runs/07 |
-| static IR drop, 6 mW per SRAM | 3% per rail | 1.01%, 18.2 mV at 414.4 mW, fed at the 84 strap ends of each net (estimate; the power counts the SRAMs twice, runs/06) | a61a452, `signoff run --record`, runs/07 |
-| router violations, DRC, LVS, slew | 0 | 0 router violations; DRC and LVS pass (SRAM a black box); worst slew 0.429 ns against 0.5 ns after the ECO stage | a61a452, `signoff run --record`, runs/07 |
-| full scan, 16 chains | every flop | 25,534 flops in 15 chains on `dec_clk` and one of 217 on `hclk` (217 to 1,689 flops); shift simulation passes | a61a452, `make scan-shift`, runs/07 |
-| no unknown control output after reset | four-state | passes on the RTL and the final netlist | a61a452, `make reset-x`, runs/07 |
+| `dec_clk` setup at ss, 1.60 V, 100 C, OCV 5%, 0.3 ns uncertainty | slack >= 0 | worst slack +0.036 ns at ss in both modes, TNS 0 (sign-off, SPEF) | 6717cb6, `make signoff`, runs/08 |
+| hold at ff, 50 ps uncertainty | slack >= 0 | worst slack +0.104 ns (sign-off, every corner and mode) | 6717cb6, `make signoff`, runs/08 |
+| frame cycles, decoded format with the most cycles (format 11, 8PSK, rate 7/8), eight iterations | 42,000 | 39,189 | 6717cb6, `make signoff` (bench), runs/08 |
+| cells | planned 90,000 in the plan, 180,000 ceiling | 88,612 synthesized (sign-off count), 134,606 in the routed layout | 6717cb6, `make signoff`, runs/08 |
+| outline | 7 mm2, near 1.3:1 | 6.95 mm2, 2,880 x 2,413.6 um (1.19:1; the width is set by the macro rows, see doc/floorplan.rst) | 6717cb6, `make signoff` (check-floorplan), runs/08 |
+| utilization at the start of placement, with scan | 55% | 54.9% | 6717cb6, `make signoff` (check-floorplan), runs/08 |
+| `dec_clk` insertion, skew over all registers and SRAM clock pins | 4.5 ns, 0.6 ns | 4.168 ns, 0.448 ns (routed, SPEF, ss) | 6717cb6, `make signoff` (clock-check), runs/08 |
+| port registers from their mean arrival | 2% of the period (0.2 ns) | 0.177 ns (own check and sign-off) | 6717cb6, `make signoff` (clock-check), runs/08 |
+| static IR drop, 6 mW per SRAM | 3% per rail | 1.01%, 18.2 mV at 414.4 mW, fed at the 84 strap ends of each net (estimate; the power counts the SRAMs twice, runs/06) | 6717cb6, `make signoff`, runs/08 |
+| router violations, DRC, LVS, slew | 0 | 0 router violations; DRC and LVS pass (SRAM a black box); worst slew 0.429 ns against 0.5 ns after the ECO stage | 6717cb6, `make signoff`, runs/08 |
+| full scan, 16 chains | every flop | 25,534 flops in 15 chains on `dec_clk` and one of 217 on `hclk` (217 to 1,689 flops); shift simulation passes | 6717cb6, `make signoff` (scan-shift), runs/08 |
+| no unknown control output after reset | four-state | passes on the RTL and the final netlist | 6717cb6, `make signoff` (reset-x), runs/08 |
 | equivalence of the final netlist and the RTL | proved | open: no answer within 1,200 s (listed in `signoff/pending`); sign-off's equiv check passes | a61a452, `make equivalence`, runs/07 |
-| IHP SG13G2 reference synthesis | fourteen 2P macros | 143,394 cells, 25,534 registers | a61a452, `make synth-ihp`, doc/port.rst |
-| bit-identical output, IHP and sky130 netlists | all workloads | 12 of 12 runs, 37,552 identical words | a61a452, `make port-result`, runs/07 |
-| coverage | 90% of lines and branches | 100% of lines (1,364), 100% of branches (507), one exclusion | a61a452, `signoff run --record`, runs/07 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 16 of 20 | a61a452, `signoff run --record`, runs/07 |
+| IHP SG13G2 reference synthesis | fourteen 2P macros | 143,394 cells, 25,534 registers, 4.47 mm2 with the macros; worst slack -1.88 ns with ideal clocks and fan-out wires, +0.05 ns by synthesis's layout estimate | f8522ef, `make views` (`ihp_reference.rpt`), runs/08 |
+| bit-identical output, IHP and sky130 netlists | all workloads | 12 of 12 runs, 37,552 identical words | 6717cb6, `make signoff` (port-result), runs/08 |
+| hand-off views | every view built and read back | GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode and corner; the SDC's worst setup and hold in a plain timer equal sign-off's in 12 of 12 mode and corner pairs (largest gap 0.061 ps) | f8522ef, `make views`, runs/08 |
+| coverage | 90% of lines and branches | 100% of lines (1,364), 100% of branches (507), one exclusion | 6717cb6, `make signoff`, runs/08 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 16 of 20 | 6717cb6, `make signoff`, runs/08 |
 
 ## Building and testing
 
-The project needs the sign-off command `signoff`, OpenROAD-flow-scripts,
-the sky130A and IHP SG13G2 kits, Verilator, Python 3 with NumPy, and the
-team's synthesis, layout, simulation and equivalence tools, whose versions
-and steps are listed in `tools/README.rst`.
+The project needs the sign-off command `signoff`, OpenROAD-flow-scripts
+with OpenROAD and OpenSTA, KLayout, the sky130A and IHP SG13G2 kits,
+Verilator, Python 3 with NumPy and KLayout's module, and the team's
+synthesis, layout, simulation and equivalence tools, whose versions and steps
+are listed in `tools/README.rst`.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -72,8 +74,31 @@ shows as OPEN when it fails and fails when it passes. Other targets:
 | `make clock-check`, `make check-floorplan` | insertion, skew and port-register spread; outline, utilization, keep-outs, pin sides, macro orientation, chains and routing layers |
 | `make scan-shift`, `make reset-x`, `make port-result` | the scan shift through all 16 chains, the four-state reset simulation, the IHP against sky130 port result |
 | `make signoff` | from a clean checkout to GDS, the whole sign-off run (recorded in `runs/signoff.csv`), then the project's own checks |
+| `make views`, `make views-sdc-bad` | every hand-off view of the routed layout into `build/kanab_fec/views`, each read back, with the constraints' slack held to sign-off's; the same comparison on a changed uncertainty, which must fail |
 
 `build/` takes every generated file.
+
+## Hand-off
+
+`make views` builds what chip integration receives: the GDS with the SRAMs
+merged in, the LEF abstract, the netlist, Liberty and SPEF at ss, tt and ff,
+the constraints of each mode at each corner with every port delay as a plain
+figure, and the IHP reference synthesis report. `doc/integration.rst` says
+what each view is built from, how it is checked and what is not, and what
+the chip must add. `doc/port.rst` is the port note.
+
+## Open
+
+- Setup margin at ss is +0.036 ns, on the lane window buffer's read to the
+  odd-step sums of the outer engine, and the port registers stand within
+  0.177 ns of their mean arrival against 0.2 ns.
+- The punctured formats need 8.5 to 13 dB for error-free frames in the
+  model, because window ends fall on one-bit steps. No error-rate target is
+  stated.
+- Formats 1 to 7 are not timed at eight iterations in the testbench. The
+  model's estimates are below 35,000 cycles.
+- Every SRAM figure rests on the kit's typical-only model, and the power and
+  IR figures count the SRAMs twice (Liberty and the 6 mW each).
 
 ## Contents
 
