@@ -169,7 +169,8 @@ netlists started from unknown values in four states.
 Results
 -------
 
-``make port-result`` at commit a61a452, which also synthesizes both netlists:
+``make port-result`` in the clean-clone ``make signoff`` run at commit 6717cb6
+(``runs/08``), which also synthesizes both netlists:
 
 .. list-table::
    :header-rows: 1
@@ -230,17 +231,18 @@ Results
 Every run ended in ``BENCH PASS`` on both netlists, and the check printed
 ``PORT RESULT PASS`` for 37,552 identical words. The runs without words
 still compare their bus reads and ``irq``. With two runs at a time, each on
-two threads, and both syntheses, the target took 3 min 19 s at 1b5e228; the time at a61a452 was not taken.
+two threads, and both syntheses, the target took 3 min 19 s at 1b5e228; its
+time at 6717cb6 was not taken apart from the other own checks.
 
 The same target then inverts bit 0 of the first IHP word of
 ``test=workload`` and compares again, which must fail on that word alone
 (``make port-result-bad`` runs only this step)::
 
     test=workload: record 1
-      sky130 PORT WORD 39389 0000 084cad97
-      ihp    PORT WORD 39389 0000 084cad96
+      sky130 PORT WORD 37870 0000 084cad97
+      ihp    PORT WORD 37870 0000 084cad96
     ...
-    46800 identical words in 11 of 12 runs
+    36208 identical words in 11 of 12 runs
     PORT RESULT FAIL
 
 What the comparison leaves out
