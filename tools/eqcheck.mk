@@ -3,6 +3,7 @@
 EQ_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 EQ_THREADS ?= 4
 EQ_WALL_S ?= 1200
+EQ_RSS_GB ?= 10
 
 EQ_DIR = $(BUILD_DIR)/kanab_fec/eqcheck
 EQ_INPUTS = $(EQ_DIR)/in
@@ -41,7 +42,7 @@ eqcheck-stages: $(EQ_DIR)/stages.tcl
 # folder, so it runs in the resolved folder with every input one level down.
 eqcheck_job = sed -e 's|@NAME@|$(1)|' -e 's|@NETLIST@|$(2)|' \
   -e "s|@CELL_LIB@|$$(realpath $(EQ_CELL_LIB))|" -e "s|@SRAM_LIB@|$$(realpath $(SRAM_LIB))|" \
-  -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL_S@|$(EQ_WALL_S)|' \
+  -e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@WALL_S@|$(EQ_WALL_S)|' -e 's|@RSS_GB@|$(EQ_RSS_GB)|' \
   $(KANAB_ROOT)/tools/eqcheck.yaml.in > $(EQ_DIR)/$(1).yaml
 
 # NETLIST
@@ -57,7 +58,7 @@ eqcheck-netlist: $(EQ_NETLIST)
 	  echo "$(EQ_SCAN_OUT) is still a port of $(EQ_INPUTS)/kanab_fec.v"; exit 1; fi
 
 # CHECK
-# Only exit 0 passes. Exit 2 is no answer within the budget and fails too.
+# Only exit 0 passes. Exit 2 is no answer within the budgets and fails too.
 .PHONY: eqcheck
 eqcheck: eqcheck-netlist $(EQ_INPUTS)/ref.v eqcheck-stages
 	$(call eqcheck_job,kanab_fec,kanab_fec.v)
