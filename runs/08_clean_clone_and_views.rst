@@ -116,3 +116,46 @@ it must::
 
 Not run here: a timing of the views inside a chip, and a DRC of the copied
 GDS beyond sign-off's run on the same file.
+
+Equivalence
+-----------
+
+The equivalence check of the final netlist had ended without an answer on
+the two-step RTL (run 07). The reference that the checker builds from the
+RTL has an x where the outer engines read one place past the end of their
+value queue (``fwd_offset`` 0, which the RTL allows only while ``fwd_valid``
+is low). With the reference's x kept strict, the search proved 102,967 of
+103,127 goals and left open exactly the 160 next values of the
+``f1_apriori`` registers that this read loads, four in each lane. Those
+bits reach no port, so the job now takes that x as any value
+(``golden_x: dont_care``) and compares from the first cycle after any
+power-up, with registers matched by the search. The 29 reference bits
+without a partner are unread bits that synthesis drops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - verdict
+   * - replace mode, x strict, with and without both resets (run 07)
+     - no answer at 1,200 s
+   * - registers paired, x strict
+     - no answer after 474 s, at the queue's x
+   * - strict mode, registers free, x strict
+     - no answer after 749 s
+   * - strict mode, registers free, x as any value
+     - EQUIVALENT in 24 s, 3.2 GB
+
+On the layout of the clean-clone run, ``make equivalence`` at da45ae0 took
+43 s::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; golden_x: dont_care ...
+
+The first bad input, which turns the netlist's first two-input NAND into a
+NOR, now lands in lane 5's forward metric compare, and the check ends there
+without an answer (exit 2 after 868 s, also with a budget of 2,400 s). The
+swapped netlist still fails ``make equivalence``, but the target wants the
+designs reported different, so it stays as it is and is listed in
+``signoff/pending``. A second bad input turns the output buffer of
+``fs_valid`` into an inverter, and the check reports the designs different
+in 142 s (``make eqcheck-bad-output``, exit 1). CI runs it after the proof.

@@ -16,8 +16,9 @@ checks), and the project's clock tree, floorplan, scan shift, reset and port
 result checks passed on the same layout, in 53 minutes (`runs/08`). The
 layout repeats that of run 07 at a61a452 exactly, where the RTL frozen at
 c8b9b9e was first closed (`runs/07`). The rate 1/2 RTL before the outer-rate
-change was signed off at 61a416a (`runs/06`). `signoff/pending` lists what
-is still open, with its figure and cause.
+change was signed off at 61a416a (`runs/06`). The final netlist is proved
+equal to the RTL. `signoff/pending` holds one row, for a bad input of the
+equivalence check that ends without an answer.
 
 ## Targets and results
 
@@ -37,7 +38,7 @@ Figures through the SRAM rest on its typical-only model and are estimates.
 | router violations, DRC, LVS, slew | 0 | 0 router violations; DRC and LVS pass (SRAM a black box); worst slew 0.429 ns against 0.5 ns after the ECO stage | 6717cb6, `make signoff`, runs/08 |
 | full scan, 16 chains | every flop | 25,534 flops in 15 chains on `dec_clk` and one of 217 on `hclk` (217 to 1,689 flops); shift simulation passes | 6717cb6, `make signoff` (scan-shift), runs/08 |
 | no unknown control output after reset | four-state | passes on the RTL and the final netlist | 6717cb6, `make signoff` (reset-x), runs/08 |
-| equivalence of the final netlist and the RTL | proved | open: no answer within 1,200 s (listed in `signoff/pending`); sign-off's equiv check passes | a61a452, `make equivalence`, runs/07 |
+| equivalence of the final netlist and the RTL | proved | EQUIVALENT in 43 s, from any power-up with registers matched freely, the read past the end of the outer engines' value queue taken as any value; of the two bad inputs one is found different and one ends without an answer (listed in `signoff/pending`) | da45ae0, `make equivalence`, `make eqcheck-bad-output`, runs/08 |
 | IHP SG13G2 reference synthesis | fourteen 2P macros | 143,394 cells, 25,534 registers, 4.47 mm2 with the macros; worst slack -1.88 ns with ideal clocks and fan-out wires, +0.05 ns by synthesis's layout estimate | f8522ef, `make views` (`ihp_reference.rpt`), runs/08 |
 | bit-identical output, IHP and sky130 netlists | all workloads | 12 of 12 runs, 37,552 identical words | 6717cb6, `make signoff` (port-result), runs/08 |
 | hand-off views | every view built and read back | GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode and corner; the SDC's worst setup and hold in a plain timer equal sign-off's in 12 of 12 mode and corner pairs (largest gap 0.061 ps) | f8522ef, `make views`, runs/08 |
@@ -99,6 +100,13 @@ the chip must add. `doc/port.rst` is the port note.
   model's estimates are below 35,000 cycles.
 - Every SRAM figure rests on the kit's typical-only model, and the power and
   IR figures count the SRAMs twice (Liberty and the 6 mW each).
+- `make eqcheck-bad` (a NAND made a NOR in a lane's metric compare) ends
+  without an answer instead of reporting the difference; the swapped netlist
+  still fails `make equivalence` (`signoff/pending`, `eqcheck_bad`).
+- The outer engines read one place past the end of their value queue while
+  its output is not valid. The read is an x in the RTL simulation, and its
+  value reaches no port, which the equivalence proof shows by taking it as
+  any value.
 
 ## Contents
 
