@@ -7,7 +7,9 @@ is a rectangle of 2,880 x 2,413.6 um (6.95 mm2, 1.19 : 1), and it holds
 134,606 placed cells. The ports and registers are specified in
 ``interface.rst`` and the floorplan in ``floorplan.rst``. Unless another
 source is named, the figures below come from the routed layout that passed
-sign-off in run 07 (commit a61a452).
+sign-off in run 07 (commit a61a452). The release run of v1.0 (commit
+db5e925, run 09) rebuilt the same layout from a clean clone and gave the same
+figures.
 
 Signal pins touch the die edge, on met2 along the north and south edges and
 on met3 along the west and east edges. The supplies enter on met5 at the west
@@ -413,10 +415,9 @@ the clock port, with the arrival at the reference register added (early for
 file for each mode and corner. A plain timer reads them with the netlist and
 SPEF, and the check holds its worst setup and hold slack to sign-off's for
 that mode and corner, and its worst slack from the inputs and to the outputs
-to that of the project's own constraints, within 0.5 ps. At commit f8522ef,
-on the layout of the clean-clone run at 6717cb6, all 48 figures agreed, the
-largest gap being 0.061 ps (setup at tt, where sign-off reads the layout
-from its own database). ``make views-sdc-bad`` gives the slow functional file
+to that of the project's own constraints, within 0.5 ps. In the release run
+of v1.0 (run 09) all 48 figures agreed, the largest gap being 0.061 ps
+(setup at tt, where sign-off reads the layout from its own database). ``make views-sdc-bad`` gives the slow functional file
 a setup uncertainty of 0.2 ns in place of 0.3 ns, and the comparison fails
 on it as it must.
 

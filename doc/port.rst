@@ -169,8 +169,8 @@ netlists started from unknown values in four states.
 Results
 -------
 
-``make port-result`` in the clean-clone ``make signoff`` run at commit 6717cb6
-(``runs/08``), which also synthesizes both netlists:
+``make port-result`` in the release run of ``make signoff`` from a clean clone
+of v1.0 (commit db5e925, ``runs/09``), which also synthesizes both netlists:
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ Every run ended in ``BENCH PASS`` on both netlists, and the check printed
 ``PORT RESULT PASS`` for 37,552 identical words. The runs without words
 still compare their bus reads and ``irq``. With two runs at a time, each on
 two threads, and both syntheses, the target took 3 min 19 s at 1b5e228; its
-time at 6717cb6 was not taken apart from the other own checks.
+time in the release run was not taken apart from the other own checks.
 
 The same target then inverts bit 0 of the first IHP word of
 ``test=workload`` and compares again, which must fail on that word alone

@@ -114,6 +114,17 @@ Placement figures use ideal clocks and placement parasitics.
      - 134,606 placed
      - 6.95 mm2 die, 54.9% at the start
 
+   * - `09 <09_release_1_0.rst>`_
+     - db5e925 (v1.0)
+     - release, clean clone, ``make signoff`` and ``make views``: SIGNOFF PASS
+     - 0.00 (worst +0.036, sign-off)
+     - 0.00
+     - +0.104 at ff (sign-off)
+     - cleared by detailed routing
+     - 0
+     - 134,606 placed
+     - 6.95 mm2 die, 54.9% at the start
+
 Placed hold figures are the unrepaired ones, since hold is repaired after
 the clock tree. The trial global route at commit 9198126 overflowed
 (GRT-0116, 12,459 gcell edges, worst 281% at (2401, 1476) um at the mouth of
@@ -186,3 +197,6 @@ Sign-off runs
    * - f8522ef
      - ``signoff run signoff/kanab_fec.toml --only slack`` in ``make views``
      - slack passes; the hand-off constraints give sign-off's worst slack in all six modes and corners (runs/08)
+   * - db5e925 (v1.0)
+     - ``make signoff`` from a clean clone, then ``make views``
+     - SIGNOFF PASS, 29 checks, every own check and every view check passes; 53 min 57 s and 8 min 34 s (runs/09)

@@ -10,15 +10,20 @@ ported from IHP SG13G2 to sky130_fd_sc_hd and runs at 100 MHz.
 
 ![Routed layout, 2,880 x 2,413.6 um](runs/kanab_fec_routed.png)
 
-**Sign-off.** The block is signed off. `make signoff` from a clean clone of
-commit 6717cb6 rebuilt it from the RTL to GDS and gave SIGNOFF PASS (29
-checks), and the project's clock tree, floorplan, scan shift, reset and port
-result checks passed on the same layout, in 53 minutes (`runs/08`). The
-layout repeats that of run 07 at a61a452 exactly, where the RTL frozen at
-c8b9b9e was first closed (`runs/07`). The rate 1/2 RTL before the outer-rate
-change was signed off at 61a416a (`runs/06`). The final netlist is proved
-equal to the RTL. `signoff/pending` holds one row, for a bad input of the
-equivalence check that ends without an answer.
+**Sign-off.** The block is signed off, and release 1.0 is commit db5e925
+(tag `v1.0`). `make signoff` from a clean clone of that commit rebuilt it
+from the RTL to GDS and gave SIGNOFF PASS (29 checks), and the project's
+clock tree, floorplan, scan shift, reset and port result checks passed on the
+same layout, in 54 minutes (`runs/09`). Every figure below comes from that
+run or from `make views` in the same clone, unless another commit is named.
+The layout is the one first closed at a61a452 (`runs/07`) on the RTL frozen
+at c8b9b9e, and repeated by a clean clone of 6717cb6 (`runs/08`). The rate
+1/2 RTL before the outer-rate change was signed off at 61a416a (`runs/06`).
+The final netlist is proved equal to the RTL (at da45ae0, `runs/08`).
+`signoff/pending` holds one row, `eqcheck_bad`: a bad input of the
+equivalence check, a NAND made a NOR in a lane's metric compare, ends without
+an answer (exit 2 after 868 s) where the designs should be reported
+different, while a second bad input is reported different.
 
 ## Targets and results
 
@@ -26,24 +31,24 @@ Figures through the SRAM rest on its typical-only model and are estimates.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| `dec_clk` setup at ss, 1.60 V, 100 C, OCV 5%, 0.3 ns uncertainty | slack >= 0 | worst slack +0.036 ns at ss in both modes, TNS 0 (sign-off, SPEF) | 6717cb6, `make signoff`, runs/08 |
-| hold at ff, 50 ps uncertainty | slack >= 0 | worst slack +0.104 ns (sign-off, every corner and mode) | 6717cb6, `make signoff`, runs/08 |
-| frame cycles, decoded format with the most cycles (format 11, 8PSK, rate 7/8), eight iterations | 42,000 | 39,189 | 6717cb6, `make signoff` (bench), runs/08 |
-| cells | planned 90,000 in the plan, 180,000 ceiling | 88,612 synthesized (sign-off count), 134,606 in the routed layout | 6717cb6, `make signoff`, runs/08 |
-| outline | 7 mm2, near 1.3:1 | 6.95 mm2, 2,880 x 2,413.6 um (1.19:1; the width is set by the macro rows, see doc/floorplan.rst) | 6717cb6, `make signoff` (check-floorplan), runs/08 |
-| utilization at the start of placement, with scan | 55% | 54.9% | 6717cb6, `make signoff` (check-floorplan), runs/08 |
-| `dec_clk` insertion, skew over all registers and SRAM clock pins | 4.5 ns, 0.6 ns | 4.168 ns, 0.448 ns (routed, SPEF, ss) | 6717cb6, `make signoff` (clock-check), runs/08 |
-| port registers from their mean arrival | 2% of the period (0.2 ns) | 0.177 ns (own check and sign-off) | 6717cb6, `make signoff` (clock-check), runs/08 |
-| static IR drop, 6 mW per SRAM | 3% per rail | 1.01%, 18.2 mV at 414.4 mW, fed at the 84 strap ends of each net (estimate; the power counts the SRAMs twice, runs/06) | 6717cb6, `make signoff`, runs/08 |
-| router violations, DRC, LVS, slew | 0 | 0 router violations; DRC and LVS pass (SRAM a black box); worst slew 0.429 ns against 0.5 ns after the ECO stage | 6717cb6, `make signoff`, runs/08 |
-| full scan, 16 chains | every flop | 25,534 flops in 15 chains on `dec_clk` and one of 217 on `hclk` (217 to 1,689 flops); shift simulation passes | 6717cb6, `make signoff` (scan-shift), runs/08 |
-| no unknown control output after reset | four-state | passes on the RTL and the final netlist | 6717cb6, `make signoff` (reset-x), runs/08 |
-| equivalence of the final netlist and the RTL | proved | EQUIVALENT in 43 s, from any power-up with registers matched freely, the read past the end of the outer engines' value queue taken as any value; of the two bad inputs one is found different and one ends without an answer (listed in `signoff/pending`) | da45ae0, `make equivalence`, `make eqcheck-bad-output`, runs/08 |
-| IHP SG13G2 reference synthesis | fourteen 2P macros | 143,394 cells, 25,534 registers, 4.47 mm2 with the macros; worst slack -1.88 ns with ideal clocks and fan-out wires, +0.05 ns by synthesis's layout estimate | f8522ef, `make views` (`ihp_reference.rpt`), runs/08 |
-| bit-identical output, IHP and sky130 netlists | all workloads | 12 of 12 runs, 37,552 identical words | 6717cb6, `make signoff` (port-result), runs/08 |
-| hand-off views | every view built and read back | GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode and corner; the SDC's worst setup and hold in a plain timer equal sign-off's in 12 of 12 mode and corner pairs (largest gap 0.061 ps) | f8522ef, `make views`, runs/08 |
-| coverage | 90% of lines and branches | 100% of lines (1,364), 100% of branches (507), one exclusion | 6717cb6, `make signoff`, runs/08 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 16 of 20 | 6717cb6, `make signoff`, runs/08 |
+| `dec_clk` setup at ss, 1.60 V, 100 C, OCV 5%, 0.3 ns uncertainty | slack >= 0 | worst slack +0.036 ns in func at ss (+7.571 ns in shift), TNS 0 (sign-off, SPEF) | v1.0 (db5e925), `make signoff`, runs/09 |
+| hold at ff, 50 ps uncertainty | slack >= 0 | worst slack +0.104 ns (sign-off, every corner and mode) | v1.0 (db5e925), `make signoff`, runs/09 |
+| frame cycles, decoded format with the most cycles (format 11, 8PSK, rate 7/8), eight iterations | 42,000 | 39,189 | v1.0 (db5e925), `make signoff` (bench), runs/09 |
+| cells | planned 90,000 in the plan, 180,000 ceiling | 88,612 synthesized (sign-off count), 134,606 in the routed layout | v1.0 (db5e925), `make signoff`, runs/09 |
+| outline | 7 mm2, near 1.3:1 | 6.95 mm2, 2,880 x 2,413.6 um (1.19:1; the width is set by the macro rows, see doc/floorplan.rst) | v1.0 (db5e925), `make signoff` (check-floorplan), runs/09 |
+| utilization at the start of placement, with scan | 55% | 54.9% | v1.0 (db5e925), `make signoff` (check-floorplan), runs/09 |
+| `dec_clk` insertion, skew over all registers and SRAM clock pins | 4.5 ns, 0.6 ns | 4.168 ns, 0.448 ns (routed, SPEF, ss) | v1.0 (db5e925), `make signoff` (clock-check), runs/09 |
+| port registers from their mean arrival | 2% of the period (0.2 ns) | 0.177 ns (own check and sign-off) | v1.0 (db5e925), `make signoff` (clock-check), runs/09 |
+| static IR drop, 6 mW per SRAM | 3% per rail | 1.01%, 18.2 mV at 414.4 mW, fed at the 84 strap ends of each net (estimate; the power counts the SRAMs twice, runs/06) | v1.0 (db5e925), `make signoff`, runs/09 |
+| router violations, DRC, LVS, slew | 0 | 0 router violations; DRC and LVS pass (SRAM a black box); worst slew 0.429 ns against 0.5 ns after the ECO stage | v1.0 (db5e925), `make signoff`, runs/09 |
+| full scan, 16 chains | every flop | 25,534 flops in 15 chains on `dec_clk` and one of 217 on `hclk` (217 to 1,689 flops); shift simulation passes | v1.0 (db5e925), `make signoff` (scan-shift), runs/09 |
+| no unknown control output after reset | four-state | passes on the RTL and the final netlist | v1.0 (db5e925), `make signoff` (reset-x), runs/09 |
+| equivalence of the final netlist and the RTL | proved | EQUIVALENT in 43 s, from any power-up with registers matched freely, the read past the end of the outer engines' value queue taken as any value; of the two bad inputs one is found different and one ends without an answer (listed in `signoff/pending`) | da45ae0 (same netlist as v1.0), `make equivalence`, `make eqcheck-bad-output`, runs/08 |
+| IHP SG13G2 reference synthesis | fourteen 2P macros | 143,394 cells, 25,534 registers, 4.47 mm2 with the macros; worst slack -1.88 ns with ideal clocks and fan-out wires, +0.05 ns by synthesis's layout estimate | v1.0 (db5e925), `make views` (`ihp_reference.rpt`), runs/09 |
+| bit-identical output, IHP and sky130 netlists | all workloads | 12 of 12 runs, 37,552 identical words | v1.0 (db5e925), `make signoff` (port-result), runs/09 |
+| hand-off views | every view built and read back | GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode and corner; the SDC's worst setup and hold in a plain timer equal sign-off's in 12 of 12 mode and corner pairs (largest gap 0.061 ps) | v1.0 (db5e925), `make views`, runs/09 |
+| coverage | 90% of lines and branches | 100% of lines (1,364), 100% of branches (507), one exclusion | v1.0 (db5e925), `make signoff`, runs/09 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 16 of 20 | v1.0 (db5e925), `make signoff`, runs/09 |
 
 ## Building and testing
 
