@@ -621,3 +621,15 @@ lane gates therefore rests on reading the RTL.
 
 Apart from the descriptor variant and the packing copy above, the reasons
 rest on reading the RTL.
+
+Equivalence
+-----------
+
+``make equivalence`` proves the final netlist equal to the RTL from any
+power-up (runs/08). The outer engine's value queue is read at
+``5 * (fwd_offset - 1)``, which lies below the queue when ``fwd_offset`` is 0.
+The ``queue_slot_zero`` assertion allows that offset only while ``fwd_valid``
+is low, and ``f1_apriori`` loads the read on every cycle, so in simulation it
+holds x in those cycles and its value is never used. The proof takes that x
+as any value and still finds every port equal, so the bits reach no port.
+The testbench does not look for x inside the lanes.
