@@ -122,7 +122,7 @@ Equivalence
 
 The equivalence check of the final netlist had ended without an answer on
 the two-step RTL (run 07). The reference that the checker builds from the
-RTL has an x where the outer engines read one place past the end of their
+RTL has an x where the outer engines read below the first slot of their
 value queue (``fwd_offset`` 0, which the RTL allows only while ``fwd_valid``
 is low). With the reference's x kept strict, the search proved 102,967 of
 103,127 goals and left open exactly the 160 next values of the

@@ -43,7 +43,7 @@ Figures through the SRAM rest on its typical-only model and are estimates.
 | router violations, DRC, LVS, slew | 0 | 0 router violations; DRC and LVS pass (SRAM a black box); worst slew 0.429 ns against 0.5 ns after the ECO stage | v1.0 (db5e925), `make signoff`, runs/09 |
 | full scan, 16 chains | every flop | 25,534 flops in 15 chains on `dec_clk` and one of 217 on `hclk` (217 to 1,689 flops); shift simulation passes | v1.0 (db5e925), `make signoff` (scan-shift), runs/09 |
 | no unknown control output after reset | four-state | passes on the RTL and the final netlist | v1.0 (db5e925), `make signoff` (reset-x), runs/09 |
-| equivalence of the final netlist and the RTL | proved | EQUIVALENT in 43 s, from any power-up with registers matched freely, the read past the end of the outer engines' value queue taken as any value; of the two bad inputs one is found different and one ends without an answer (listed in `signoff/pending`) | da45ae0 (same netlist as v1.0), `make equivalence`, `make eqcheck-bad-output`, runs/08 |
+| equivalence of the final netlist and the RTL | proved | EQUIVALENT in 43 s, from any power-up with registers matched freely, the outer engines' read outside their value queue taken as any value; of the two bad inputs one is found different and one ends without an answer (listed in `signoff/pending`) | da45ae0 (same netlist as v1.0), `make equivalence`, `make eqcheck-bad-output`, runs/08 |
 | IHP SG13G2 reference synthesis | fourteen 2P macros | 143,394 cells, 25,534 registers, 4.47 mm2 with the macros; worst slack -1.88 ns with ideal clocks and fan-out wires, +0.05 ns by synthesis's layout estimate | v1.0 (db5e925), `make views` (`ihp_reference.rpt`), runs/09 |
 | bit-identical output, IHP and sky130 netlists | all workloads | 12 of 12 runs, 37,552 identical words | v1.0 (db5e925), `make signoff` (port-result), runs/09 |
 | hand-off views | every view built and read back | GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode and corner; the SDC's worst setup and hold in a plain timer equal sign-off's in 12 of 12 mode and corner pairs (largest gap 0.061 ps) | v1.0 (db5e925), `make views`, runs/09 |
@@ -108,7 +108,7 @@ the chip must add. `doc/port.rst` is the port note.
 - `make eqcheck-bad` (a NAND made a NOR in a lane's metric compare) ends
   without an answer instead of reporting the difference; the swapped netlist
   still fails `make equivalence` (`signoff/pending`, `eqcheck_bad`).
-- The outer engines read one place past the end of their value queue while
+- The outer engines read below the first slot of their value queue while
   its output is not valid. The read is an x in the RTL simulation, and its
   value reaches no port, which the equivalence proof shows by taking it as
   any value.
