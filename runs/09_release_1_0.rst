@@ -81,5 +81,8 @@ sign-off's worst setup and hold in all six modes and corners, with the same
 gaps as in run 08 (at most 0.061 ps, at tt).
 
 Not run on the release commit: ``make equivalence`` and its bad inputs,
-which ran at da45ae0 on the same netlist (run 08), and CI, which runs on
-landing.
+which ran at da45ae0 on the same netlist (run 08). CI (``.ci/run`` with an
+empty ``HOME``) ran on a clean clone of aa4ef4a, the record of this run,
+whose build files are those of the release. It passed 13 of 13 steps in
+28 min, the equivalence proof in 29 s and its second bad input in 116 s
+among them.
