@@ -69,8 +69,8 @@ eqcheck: eqcheck-netlist $(EQ_INPUTS)/ref.v eqcheck-stages
 # BAD INPUT
 # The first two-input NAND of the netlist becomes a NOR, and the check must
 # report the two designs as different (exit 1).
-.PHONY: eqcheck-bad
-eqcheck-bad: eqcheck-netlist $(EQ_INPUTS)/ref.v eqcheck-stages
+.PHONY: equivalence-bad
+equivalence-bad: eqcheck-netlist $(EQ_INPUTS)/ref.v eqcheck-stages
 	sed '0,/^\( *\)sky130_fd_sc_hd__nand2_1 /s//\1sky130_fd_sc_hd__nor2_1 /' \
 	  $(EQ_INPUTS)/kanab_fec.v > $(EQ_INPUTS)/kanab_fec_bad.v
 	if cmp -s $(EQ_INPUTS)/kanab_fec.v $(EQ_INPUTS)/kanab_fec_bad.v; then \
@@ -78,13 +78,14 @@ eqcheck-bad: eqcheck-netlist $(EQ_INPUTS)/ref.v eqcheck-stages
 	$(call eqcheck_job,kanab_fec_bad,kanab_fec_bad.v)
 	cd $$(realpath $(EQ_DIR)) && { $(EQCHECK) --config kanab_fec_bad.yaml > kanab_fec_bad.out 2>&1; \
 	  status=$$?; grep -h -e 'Verdict' -e 'suspect' kanab_fec_bad.out; test $$status -eq 1; }
+	@echo "equivalence-bad: the check failed on its bad input, as it must"
 
 # SECOND BAD INPUT
 # The output buffer of fs_valid becomes an inverter of the same size, and the
 # check must report the two designs as different (exit 1). The first bad
 # input above stays as it is although it ends without an answer.
-.PHONY: eqcheck-bad-output
-eqcheck-bad-output: eqcheck-netlist $(EQ_INPUTS)/ref.v eqcheck-stages
+.PHONY: equivalence-bad-output
+equivalence-bad-output: eqcheck-netlist $(EQ_INPUTS)/ref.v eqcheck-stages
 	perl -0pe 's/sky130_fd_sc_hd__(clk)?buf_(\d+)(\s+\S+\s*\(\.A\([^()]*\),\s*)\.X\(fs_valid\)/sky130_fd_sc_hd__$${1}inv_$$2$$3.Y(fs_valid)/' \
 	  $(EQ_INPUTS)/kanab_fec.v > $(EQ_INPUTS)/kanab_fec_bad_output.v
 	if cmp -s $(EQ_INPUTS)/kanab_fec.v $(EQ_INPUTS)/kanab_fec_bad_output.v; then \
@@ -92,3 +93,4 @@ eqcheck-bad-output: eqcheck-netlist $(EQ_INPUTS)/ref.v eqcheck-stages
 	$(call eqcheck_job,kanab_fec_bad_output,kanab_fec_bad_output.v)
 	cd $$(realpath $(EQ_DIR)) && { $(EQCHECK) --config kanab_fec_bad_output.yaml > kanab_fec_bad_output.out 2>&1; \
 	  status=$$?; grep -h -e 'Verdict' -e 'suspect' kanab_fec_bad_output.out; test $$status -eq 1; }
+	@echo "equivalence-bad-output: the check failed on its bad input, as it must"

@@ -26,7 +26,8 @@ define port_changed_word
 	cat $(PORT_DIR)/changed_word.log; \
 	test $$status -eq 1 && grep -q '^changed ihp' $(PORT_DIR)/changed_word.log && \
 	test $$(grep -c 'differs at record' $(PORT_DIR)/changed_word.log) -eq 1 && \
-	tail -1 $(PORT_DIR)/changed_word.log | grep -qx 'PORT RESULT FAIL'
+	tail -1 $(PORT_DIR)/changed_word.log | grep -qx 'PORT RESULT FAIL' && \
+	echo "changed word: the comparison failed on its bad input, one IHP word changed, as it must"
 endef
 
 .PHONY: port-result port-result-bad

@@ -43,6 +43,7 @@ scan-shift-bad: scan-netlist
 	cd $(SCAN_DIR) && ! $(NETLIST_SIM) $(SCAN_DIR)/6_final_cut.v $(KANAB_ROOT)/tools/scan_shift.sv \
 	  --top scan_shift_tb $(chain_lengths) > scan_shift_bad.log 2>&1
 	grep -h "FAIL" $(SCAN_DIR)/scan_shift_bad.log
+	@echo "scan-shift-bad: the simulation failed on its bad input, as it must"
 
 # RESET X
 reset-x: scan-netlist
@@ -63,3 +64,4 @@ reset-x-bad: scan-netlist
 	cd $(SCAN_DIR) && ! $(NETLIST_SIM) $(SCAN_DIR)/6_final_no_reset.v $(KANAB_ROOT)/tools/reset_x.sv \
 	  --top reset_x_tb > reset_x_bad.log 2>&1
 	grep -h "fs_valid x\|RESET X FAIL" $(SCAN_DIR)/reset_x_bad.log
+	@echo "reset-x-bad: the simulation failed on its bad input, as it must"

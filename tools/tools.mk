@@ -177,6 +177,7 @@ clock-check-bad:
 	  $(LAYPNR) -exit $(KANAB_ROOT)/flow/clock_report.tcl > $(BUILD_DIR)/ci/clock_check_bad.log 2>&1; then \
 	  echo "clock-check-bad: the check passed a database with an unclocked SRAM"; exit 1; fi
 	grep -h "fault:\|CLOCK TREE" $(BUILD_DIR)/ci/clock_check_bad.log
+	@echo "clock-check-bad: the check failed on its bad input, as it must"
 
 # The hand-off views have their own include.
 include $(KANAB_ROOT)/tools/views.mk

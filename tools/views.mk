@@ -134,3 +134,4 @@ views-sdc-bad: $(VIEWS_DIR)/kanab_fec_func_ss_100C_1v60.sdc
 	  echo "views-sdc-bad: the comparison passed a changed uncertainty"; exit 1; fi
 	grep "^FAIL" $(BUILD_DIR)/ci/func_ss_100C_1v60_bad.compare
 	grep -q "^FAIL func ss_100C_1v60 setup against sign-off" $(BUILD_DIR)/ci/func_ss_100C_1v60_bad.compare
+	@echo "views-sdc-bad: the comparison failed on its bad input, as it must"
