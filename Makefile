@@ -37,18 +37,26 @@ early: place-def
 layout-checks: finish
 	$(SIGNOFF) run $(CONFIG) --only lock,constrained,sdc,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/layout
 
-# FLOORPLAN CHECK ON A BAD INPUT
-# The demapper's valid pin is moved to the east edge; the check must fail on it.
+# FLOORPLAN CHECK ON BAD INPUTS
+# The demapper's valid pin is moved to the east edge, and in a second copy the
+# die takes the outline of release 1.0 (2,880 x 2,413.6 um, 1.19 : 1). The
+# check must fail on each.
 BAD_DEF = $(BUILD_DIR)/ci/bad_pin_edge.def
+BAD_OUTLINE_DEF = $(BUILD_DIR)/ci/bad_outline.def
+check_floorplan_on = python3 flow/check_floorplan.py --config flow/config.mk \
+	$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --start $(FLOORPLAN_DEF) --placed $(1) \
+	--chains $(FLOW_REPORTS)/scan_chains.rpt > $(1).log 2>&1
 
 check-floorplan-bad: place-def
 	mkdir -p $(dir $(BAD_DEF))
-	perl -0pe 's/(- dmd_valid .*?PLACED \( )\d+/$${1}2879600/s' $(PLACED_DEF) > $(BAD_DEF)
-	! python3 flow/check_floorplan.py --config flow/config.mk \
-	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --start $(FLOORPLAN_DEF) --placed $(BAD_DEF) \
-	  --chains $(FLOW_REPORTS)/scan_chains.rpt \
-	  > $(BAD_DEF).log 2>&1
-	grep -q "FAIL pin_edges: dmd_valid" $(BAD_DEF).log
+	perl -0pe '($$right) = /^DIEAREA \( \S+ \S+ \) \( (\d+)/m; $$right -= 400; s/(- dmd_valid .*?PLACED \( )\d+/$${1}$$right/s' \
+	  $(PLACED_DEF) > $(BAD_DEF)
+	! $(call check_floorplan_on,$(BAD_DEF))
+	grep "FAIL pin_edges: dmd_valid" $(BAD_DEF).log
+	perl -pe 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2880000 2413600 ) ;/' $(PLACED_DEF) > $(BAD_OUTLINE_DEF)
+	! $(call check_floorplan_on,$(BAD_OUTLINE_DEF))
+	grep "FAIL aspect: 2880.00 x 2413.60 um" $(BAD_OUTLINE_DEF).log
+	@echo "check-floorplan-bad: the check failed on both bad inputs, as it must"
 
 # CONTINUOUS INTEGRATION
 ci:

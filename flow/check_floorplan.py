@@ -7,6 +7,9 @@ from pathlib import Path
 
 UTILIZATION_TARGET = 55.0
 UTILIZATION_TOLERANCE = 3.0
+ASPECT_RANGE = (1.25, 1.35)
+DIE_AREA_LIMIT = 7.0e6
+BUS_GROUP_SPAN = 200.0
 ROUTING_LAYERS = ["met1", "met2", "met3", "met4"]
 SCAN_CHAINS = 16
 
@@ -199,11 +202,21 @@ def sram_places(layout, macros, master, core):
             places[name] = "north"
         elif box[1] - core[1] <= halo + 1e-6:
             places[name] = "south"
-        elif box[0] - core[0] <= halo + 1e-6:
+        elif box[0] + box[2] < core[0] + core[2]:
             places[name] = "west"
         else:
             places[name] = "east"
     return places
+
+
+def check_outline(report, layout):
+    left, bottom, right, top = layout["die"]
+    width, height = right - left, top - bottom
+    aspect = width / height
+    report.check("aspect", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
+                 f"{width:.2f} x {height:.2f} um is {aspect:.3f} : 1, wanted {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+    report.check("die_area", width * height <= DIE_AREA_LIMIT,
+                 f"{width * height / 1e6:.3f} mm2 of die, at most {DIE_AREA_LIMIT / 1e6:.1f}")
 
 
 def check_macros(report, layout, macros, settings, core):
@@ -320,6 +333,13 @@ def check_pins(report, layout, core):
             wrong.append(f"{name} on {edge} at ({x:.1f}, {y:.1f}), wanted {want}")
     report.check("pin_edges", not wrong, "every pin on its planned edge" if not wrong else "; ".join(wrong[:8])
                  + (f" and {len(wrong) - 8} more" if len(wrong) > 8 else ""))
+
+    # The bus pins stand in one group, under the register file.
+    bus = [x for name, (edge, x, y) in edges.items() if name[0] == "h" or name == "irq"]
+    span = max(bus) - min(bus) if bus else float("inf")
+    report.check("bus_group", span <= BUS_GROUP_SPAN,
+                 f"{len(bus)} bus pins from x = {min(bus, default=0):.1f} to {max(bus, default=0):.1f} um, "
+                 f"at most {BUS_GROUP_SPAN:.0f} um apart")
 
 
 def check_layers(report, layout, settings):
@@ -580,6 +600,7 @@ def main():
     core = core_of(placed, sites)
     report = Report()
 
+    check_outline(report, placed)
     percent, cells, rows = utilization(start, sites, macros)
     report.check("utilization", abs(percent - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
                  f"{percent:.1f}% at the start of placement ({cells / 1e6:.3f} mm2 of cells in {rows / 1e6:.3f} mm2 of rows)")

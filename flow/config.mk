@@ -38,8 +38,8 @@ export RESET_TREE_MIN_PINS = 32
 
 # FLOORPLAN
 # Outline and margins are derived in doc/floorplan.rst.
-export DIE_AREA = 0 0 2880 2413.6
-export CORE_AREA = 20.24 21.76 2859.36 2393.6
+export DIE_AREA = 0 0 3008.8 2315.68
+export CORE_AREA = 20.24 21.76 2988.16 2295.68
 export MACRO_PLACEMENT_TCL = $(KANAB_ROOT)/flow/floorplan.tcl
 export SRAM_HALO = 10 10
 export MACRO_PLACE_HALO = $(SRAM_HALO)
@@ -54,6 +54,7 @@ export CHANNEL_BANKS = *chan*
 export EXTRINSIC_BANKS = *xtr*
 export SRAM_CHANNEL = 60
 export SRAM_EAST_CHANNEL = 40
+export SRAM_WEST_STRIP = 128.8
 export SRAM_TOP_OFFSET = 0.8
 
 # PLACEMENT
@@ -78,7 +79,6 @@ export PRE_CTS_TCL = $(KANAB_ROOT)/flow/clock_tree.tcl
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export POST_CTS_TCL = $(KANAB_ROOT)/flow/post_cts.tcl
 export SRAM_CLOCK_REACH = 150
-export SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.15
 

@@ -57,26 +57,32 @@ foreach gap [list [expr {$core_top - $north_bottom - $long_side}] [expr {$south_
 # West to east: three channel banks, then three extrinsic banks. Turned north
 # (R90) and south (MYR90), each macro has its port 0 control edge toward the
 # center band and its port 1 control edge, with few pins, toward the die edge.
+# The rows start east of an open strip of rows along the west edge, which
+# takes the clock trunk from the northwest corner, the loader and descriptor
+# beside the demapper pins, and the register file above the bus pins.
+set row_left [expr {$core_left + round($::env(SRAM_WEST_STRIP) / $site_width) * $site_width}]
 set pitch [expr {ceil(($short_side + $::env(SRAM_CHANNEL)) / $site_width) * $site_width}]
 set north_row [concat [lrange $channel_banks 0 2] [lrange $extrinsic_banks 0 2]]
 set south_row [concat [lrange $channel_banks 3 5] [lrange $extrinsic_banks 3 5]]
 set placed {}
 
 foreach north $north_row south $south_row column {0 1 2 3 4 5} {
-  set x [expr {$core_left + $column * $pitch}]
+  set x [expr {$row_left + $column * $pitch}]
   place_macro -macro_name [$north getName] -location [list $x $north_bottom] -orientation R90 -exact
   place_macro -macro_name [$south getName] -location [list $x $south_bottom] -orientation MYR90 -exact
   lappend placed $north $south
 }
 
-set row_right [expr {$core_left + 5 * $pitch + $short_side}]
+set row_right [expr {$row_left + 5 * $pitch + $short_side}]
 if {$core_right - $row_right < $::env(SRAM_EAST_CHANNEL) - 0.5} {
   error "floorplan: the east channel is [expr {$core_right - $row_right}] um, under $::env(SRAM_EAST_CHANNEL) um"
 }
 
 # SIDE MACROS
-# Upright, flush with the west and east core edges and centered in the band,
-# control edge toward the center. The top edge moves down to the gcell rule.
+# Upright and centered in the band, control edge toward the center. The west
+# one stands in line with the rows, so that the strip stays open from the
+# south edge to the north edge, and the east one is flush with the east core
+# edge. The top edge moves down to the gcell rule.
 set band_bottom [expr {$south_bottom + $long_side}]
 set band_top $north_bottom
 set top [expr {($band_bottom + $band_top + $short_side) / 2}]
@@ -85,7 +91,7 @@ set side_bottom [expr {$top - $short_side}]
 
 set west_bank [lindex $extrinsic_banks 6]
 set east_bank [lindex $extrinsic_banks 7]
-place_macro -macro_name [$west_bank getName] -location [list $core_left $side_bottom] -orientation MY -exact
+place_macro -macro_name [$west_bank getName] -location [list $row_left $side_bottom] -orientation MY -exact
 place_macro -macro_name [$east_bank getName] -location [list [expr {$core_right - $long_side}] $side_bottom] -orientation R0 -exact
 lappend placed $west_bank $east_bank
 
@@ -108,10 +114,10 @@ proc soft_blockage {left bottom right top} {
 
 set mouth $::env(SRAM_CHANNEL)
 for {set column 0} {$column < 6} {incr column} {
-  set left [expr {$core_left + $column * $pitch + $short_side}]
+  set left [expr {$row_left + $column * $pitch + $short_side}]
   set right [expr {$column < 5 ? $left + $pitch - $short_side : $core_right}]
   soft_blockage $left [expr {$band_bottom - $mouth}] $right $band_bottom
   soft_blockage $left $band_top $right [expr {$band_top + $mouth}]
 }
 
-puts "floorplan: macro pitch $pitch um, band $band_bottom to $band_top um, side macros $side_bottom to $top um"
+puts "floorplan: rows from $row_left um, macro pitch $pitch um, band $band_bottom to $band_top um, side macros $side_bottom to $top um"

@@ -7,6 +7,7 @@ set core [$block getCoreArea]
 set band_bottom [$core yMin]
 set band_top [$core yMax]
 set closed {}
+set south_row_left [$core xMax]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set halo [$inst getHalo]
@@ -25,6 +26,7 @@ foreach inst [$block getInsts] {
   if {[$box yMin] - [$core yMin] <= $near} {
     lappend closed -exclude bottom:$left-$right
     set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    set south_row_left [expr {min($south_row_left, [$box xMin])}]
   }
   if {[$core yMax] - [$box yMax] <= $near} {
     lappend closed -exclude top:$left-$right
@@ -47,7 +49,10 @@ set band [ord::dbu_to_microns $band_bottom]-[ord::dbu_to_microns $band_top]
 set_io_pin_constraint -region top:0-$core_left -pin_names [port_names {dec_clk dec_rst_n}]
 
 # The demapper and the frame store face the center band from the west and the
-# east, the bus and the scan ports enter the channels from the south.
+# east. The bus pins stand together at the south end of the west strip, under
+# the register file, and the scan ports enter the channels from the south.
+set strip_right [ord::dbu_to_microns $south_row_left]
 set_io_pin_constraint -region left:$band -pin_names [port_names {dmd_*}]
 set_io_pin_constraint -region right:$band -pin_names [port_names {fs_*}]
-set_io_pin_constraint -region bottom:$core_left-$core_right -pin_names [port_names {h* irq scan_* test_mode}]
+set_io_pin_constraint -region bottom:$core_left-$strip_right -pin_names [port_names {h* irq}]
+set_io_pin_constraint -region bottom:$strip_right-$core_right -pin_names [port_names {scan_* test_mode}]

@@ -50,11 +50,14 @@ set bank_registers [lmap register $bank_registers {
   if {[free_clock [[$register findITerm CLK] getNet]]} { set register } else { continue }
 }]
 
-# A pin far from every leaf driver gets a clock buffer of its own beside it,
-# so that the long wire is driven hard.
+# A pin far from every leaf driver gets a driver of its own beside it, of the
+# leaf driver's cell and fed from the leaf driver's input. The long wire is then
+# driven hard without a stage more than its registers have: with a clock
+# buffer after the leaf, XB2's port 0 clock was 0.13 ns later than any other
+# sink, and set the insertion and the skew.
 set far [ord::microns_to_dbu $::env(SRAM_CLOCK_REACH)]
 set joined 0
-set buffered 0
+set driven 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -80,16 +83,29 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "post_cts: no bank register found for $inst_name/$pin_name"
   }
-  $iterm connect $best
   incr joined
-  if {$best_distance > $far} {
-    insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins $inst_name/$pin_name] \
-      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-      -buffer_name sram_clock -net_name sram_clock
-    incr buffered
+  if {$best_distance <= $far} {
+    $iterm connect $best
+    continue
   }
+
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set leaf_input [lindex [lmap input [$leaf_driver getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set input } else { continue }
+  }] 0]
+  set master [$leaf_driver getMaster]
+  set name "sram_clock_[incr driven]"
+  set own_driver [odb::dbInst_create $block $master $name]
+  set own_net [odb::dbNet_create $block $name]
+  $own_net setSigType CLOCK
+  [$own_driver findITerm [[$leaf_input getMTerm] getName]] connect [$leaf_input getNet]
+  [$own_driver findITerm [[[$best getFirstOutput] getMTerm] getName]] connect $own_net
+  $iterm connect $own_net
+  $own_driver setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight]}]
+  $own_driver setPlacementStatus PLACED
 }
-puts "post_cts: $joined SRAM clock pins joined to the leaves of the nearest bank registers, $buffered of them through a buffer of their own"
+global_connect
+puts "post_cts: $joined SRAM clock pins joined to the leaves of the nearest bank registers, $driven of them through a leaf driver of their own"
 
 # The port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before timing is repaired.

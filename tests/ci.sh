@@ -65,7 +65,7 @@ step layout signoff_step "$LOG_DIR/layout.out" make --no-print-directory layout-
 
 # EQUIVALENCE OF THE LAST NETLIST AND THE RTL
 step equivalence make --no-print-directory equivalence
-step equivalence_bad_input make --no-print-directory eqcheck-bad-output
+step equivalence_bad_input make --no-print-directory equivalence-bad-output
 
 # CLOCK TREE
 step clock_tree make --no-print-directory clock-check
