@@ -26,10 +26,9 @@ corrected to the measured one rather than padded. A lane is 7,062 cells,
 because its window buffer holds one window (32 entries) and every lane
 shares the address walk of ``fec_iter_ctrl``.
 
-The synthesis note at sky130 reads::
-
-    [FLOW-040] 57754 cells, 25464 of them registers, area 4891780.9; the clock
-    of 10.00 ns is met with 0.04 ns to spare, by an estimate of the layout
+At sky130 synthesis reported 57,754 cells, 25,464 of them registers, and
+met the 10 ns clock with 0.04 ns to spare by its estimate of the layout (the
+log lines are in ``tools/README.rst``).
 
 The latest path is the outer engine's backward recursion
 (``u_outer.beta[1][0]`` to ``beta[2][9]``), the add, compare and select loop

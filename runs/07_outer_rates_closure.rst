@@ -142,10 +142,9 @@ mean against 0.2 ns), ``make check-floorplan`` (54.9%, 16 chains of 217 to
 (12 of 12 runs, 37,552 identical words of the IHP and sky130 netlists).
 
 The equivalence check of the final netlist (``make equivalence``) ended
-without an answer (exit 2) three times::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found;
-             name the reset, which may be dec_rst_n=0, hresetn=0
+without an answer (exit 2) three times. It found no relation between the
+registers and proposed to name the resets (the log lines are in
+``tools/README.rst``):
 
 - as committed before, after 11 minutes; the diagnosis names 29 registers of
   the packer's format pattern without a partner, which no port reads;

@@ -147,9 +147,9 @@ without a partner are unread bits that synthesis drops.
      - EQUIVALENT in 24 s, 3.2 GB
 
 On the layout of the clean-clone run, ``make equivalence`` at da45ae0 took
-43 s::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; golden_x: dont_care ...
+43 s and proved the designs equivalent in strict mode, with registers free,
+``scan_en`` held at 0 and the reference's x taken as any value (the log line
+is in ``tools/README.rst``).
 
 The first bad input, which turns the netlist's first two-input NAND into a
 NOR, now lands in lane 5's forward metric compare, and the check ends there
@@ -158,4 +158,5 @@ swapped netlist still fails ``make equivalence``, but the target wants the
 designs reported different, so it stays as it is and is listed in
 ``signoff/pending``. A second bad input turns the output buffer of
 ``fs_valid`` into an inverter, and the check reports the designs different
-in 142 s (``make eqcheck-bad-output``, exit 1). CI runs it after the proof.
+in 142 s (``make equivalence-bad-output``, by
+its present name, exit 1). CI runs it after the proof.

@@ -1,7 +1,7 @@
 Run 09: release 1.0
 ===================
 
-Release 1.0 is commit db5e925, tagged ``v1.0``. ``make signoff NUM_CORES=8``
+Release 1.0 is commit db5e925. ``make signoff NUM_CORES=8``
 ran once from a fresh clone of it with an empty ``build/``, and
 ``make views -j4 NUM_CORES=8`` followed in the same clone.
 

@@ -115,7 +115,7 @@ Placement figures use ideal clocks and placement parasitics.
      - 6.95 mm2 die, 54.9% at the start
 
    * - `09 <09_release_1_0.rst>`_
-     - db5e925 (v1.0)
+     - db5e925 (release 1.0)
      - release, clean clone, ``make signoff`` and ``make views``: SIGNOFF PASS
      - 0.00 (worst +0.036, sign-off)
      - 0.00
@@ -197,6 +197,6 @@ Sign-off runs
    * - f8522ef
      - ``signoff run signoff/kanab_fec.toml --only slack`` in ``make views``
      - slack passes; the hand-off constraints give sign-off's worst slack in all six modes and corners (runs/08)
-   * - db5e925 (v1.0)
+   * - db5e925 (release 1.0)
      - ``make signoff`` from a clean clone, then ``make views``
      - SIGNOFF PASS, 29 checks, every own check and every view check passes; 53 min 57 s and 8 min 34 s (runs/09)
