@@ -1,8 +1,9 @@
 # The bank registers stand next to the SRAM pins that they drive or sample,
-# on the channel side of the pin, and stay fixed through global placement.
-# The half cycle from the falling clock edge to the read register then holds
-# only a short wire, and the channels, under soft blockages, keep the rest of
-# the logic in the band.
+# on the channel side of the pin, and stay fixed through global placement,
+# while the channels, under soft blockages, keep the rest of the logic in the
+# band. The legalizer later takes the blockages as hard and moves most of
+# these registers to the band's edge, which the clock tree favours (see the
+# floorplan notes).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 lassign $::env(SRAM_HALO) halo_x halo_y

@@ -81,11 +81,23 @@ export POST_CTS_TCL = $(KANAB_ROOT)/flow/post_cts.tcl
 export SRAM_CLOCK_REACH = 150
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.15
+# The repairs after the tree and after global routing leave 0.3 ns of setup
+# in hand (flow/post_cts.tcl, flow/global_route.tcl).
+# The outer engines' state-metric loops close through a nine-bit ripple
+# adder with launch and capture on different leaves of the lane's gated tree,
+# and their slack moved by 0.18 ns when only one SRAM clock pin's driver
+# changed. Set for every stage, the margin also changed the netlist before
+# placement, and that placement overflowed at global route.
+export POST_CTS_SETUP_MARGIN = 0.3
 
 # ROUTING
 # Repair aims 30% below the 0.5 ns slew bound of the constraints, because the
 # extracted wires come out slower than the global route's estimate.
 export SLEW_MARGIN = 30
+# Repair also aims 20% below each pin's capacitance limit. The SRAM outputs
+# allow 27.56 fF, and sign-off's extraction gave such a net 19% more than the
+# flow's (27.86 against 23.5 fF on CB4's dout0[6]).
+export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-export PRE_GLOBAL_ROUTE_TCL = $(KANAB_ROOT)/flow/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(KANAB_ROOT)/flow/global_route.tcl

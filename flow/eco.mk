@@ -8,7 +8,9 @@ ECO_SLEW_LIMIT = 0.40
 # to 4.60 ns against 4.5, and one left 0.427 ns, 0.523 ns at the sign-off
 # extraction; a pair of clock inverters splits the wire in three.
 ECO_CLOCK_SLEW_LIMIT = 0.43
-ECO_ROUNDS = 3
+# A buffer that splits a net may itself need a larger size in the next round,
+# so the stage allows five rounds. With three, run 10 ended at 0.498 ns.
+ECO_ROUNDS = 5
 ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 ECO_BUFFER = sky130_fd_sc_hd__buf_8
 ECO_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_16

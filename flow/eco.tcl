@@ -219,6 +219,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set db_inst [$block findInst $instance]
     set master [[$db_inst getMaster] getName]
     set larger [larger_cell $master]
+
+    # The scan enable tree is kept from the flow's repair, not from this stage.
+    set kept [$db_inst isDoNotTouch]
+    $db_inst setDoNotTouch 0
     if {$larger eq ""} {
       set added [split_net $net $round]
       if {$added eq ""} {
@@ -226,10 +230,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       } else {
         puts "ECO: $instance $master is the largest, [join [lmap inst $added {$inst getName}] {, }] split net $net ($slew ns)"
         lappend touched $db_inst {*}$added
+        foreach inst $added {
+          $inst setDoNotTouch $kept
+        }
       }
+      $db_inst setDoNotTouch $kept
       continue
     }
     replace_cell [get_cells $instance] $larger
+    $db_inst setDoNotTouch $kept
     puts "ECO: $instance $master -> $larger (net $net, $slew ns)"
     lappend touched $db_inst
   }

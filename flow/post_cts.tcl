@@ -112,5 +112,6 @@ puts "post_cts: $joined SRAM clock pins joined to the leaves of the nearest bank
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
+set ::env(SETUP_SLACK_MARGIN) $::env(POST_CTS_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
