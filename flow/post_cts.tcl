@@ -95,7 +95,7 @@ foreach entry $::sram_clock_pins {
   }] 0]
   set master [$leaf_driver getMaster]
   set name "sram_clock_[incr driven]"
-  set own_driver [odb::dbInst_create $block $master $name]
+  set own_driver [odb::dbInst_create $block $master ${name}_driver]
   set own_net [odb::dbNet_create $block $name]
   $own_net setSigType CLOCK
   [$own_driver findITerm [[$leaf_input getMTerm] getName]] connect [$leaf_input getNet]
