@@ -85,15 +85,24 @@ Keep-outs
 - Every macro has a 10 um halo. The tap step cuts the rows around the halo,
   so no cell or tap stands there, and a 60 um channel keeps 40 um of rows.
 - The mouth of every channel into the band is a soft blockage 60 um deep.
-  Global placement keeps it clear for the wires that leave the channel, and
-  legalization and repair may still use it.
+  Global placement keeps it clear for the wires that leave the channel.
 - The channels between the macros of a row, and the channel east of each
-  row, are soft blockages too. The registers that drive or sample an SRAM
-  pin stand in them, beside that pin. A hook before global placement finds
-  each such register through the pin's net, puts it on the channel side of
-  the pin and keeps it fixed, and the legalizer takes it over with every
-  other cell. A pin on an edge that faces the core edge sends its register
-  to the nearer channel.
+  row, are soft blockages too. A hook before global placement finds each
+  register that drives or samples an SRAM pin through the pin's net, puts
+  it on the channel side of the pin and keeps it fixed there, so that the
+  rest of the logic is placed around the banks' own buses. A pin on an edge
+  that faces the core edge sends its register to the nearer channel.
+- The legalizer treats soft blockages as hard, so it moves most of these
+  registers out of the channels to the nearest free rows at the band's edge.
+  In the layout of release 1.0, 291 of the 436 registers on SRAM outputs
+  stand more than 60 um from their pins, up to 300 um. The read path from
+  the falling edge still meets timing with that wire, and repair keeps such
+  a net 20% below the SRAM's 27.56 fF output limit (``CAP_MARGIN``).
+- Removing the blockages before legalization keeps the registers at their
+  pins (one over 60 um), but the tree then has to reach into every channel.
+  In run 10 that raised the mean arrival by 0.5 ns and put XB6's write
+  registers 0.6 ns behind the rest, for 4.853 ns of insertion and 0.824 ns
+  of skew, so the blockages stay.
 - The macro placer of the flow only confirms the fixed macros, but it also
   lays soft blockages of its own. A hook takes those off, since the
   project's own blockages cover the channels.
@@ -108,10 +117,21 @@ edges, which detailed routing clears.
 Outline
 -------
 
-The width follows from the macro rows, and the height from the utilization
-target of 55% at the start of placement. Utilization here is standard-cell
+The specification asks for a rectangle near 1.3 : 1 within 7 mm2, at 55%
+utilization at the start of placement. Utilization here is standard-cell
 area, taps included, over the area of the rows, which is the core less the
-macros and their halos.
+macros and their halos. At 1.30 : 1 the 7 mm2 bound allows a die of at most
+3,017 x 2,320 um.
+
+The macro rows set a width of 2,839.12 um of core for 60 um channels. We
+keep the channels at 60 um, because wider channels only lengthen the clock
+nets that run round the macros (run 07 tried 80 um and its tree nets reached
+2.4 mm at up to 0.50 ns of slew). The extra width goes into a strip of rows
+along the west core edge instead. The strip is open from the south edge to
+the north edge, since XB6 stands in line with the rows, and it carries the
+clock trunk from the northwest corner, the loader and descriptor, the channel
+prefetch and the register file above the bus pins. The band gives up the
+height that the strip adds in rows.
 
 .. list-table::
    :header-rows: 1
@@ -122,47 +142,58 @@ macros and their halos.
    * - macro pitch in a row
      - 416.54 + 60 um channel, rounded up to whole 0.46 um sites
      - 476.56 um
-   * - core width
-     - 5 x 476.56 + 416.54 + 40 um east channel, in whole sites
-     - 2,839.12 um
-   * - die width
-     - core width and margins of 20.24 and 20.64 um
-     - 2,880.00 um
    * - rows needed
      - 1.353 mm2 / 0.55
      - 2.460 mm2
-   * - rows of the outline before the change, at a core height of 2,211.36 um
-     - measured on the placed floorplan
-     - 2.012 mm2
-   * - band height added
-     - (2.460 - 2.012) mm2 over the core width, 157.8 um, in whole rows
-     - 160.48 um (59 rows)
+   * - rows of the 1.0 outline
+     - measured, core 2,839.12 x 2,371.84 um
+     - 2.464 mm2
+   * - band height given up
+     - ``h`` with (2,880 + ``s``) / (2,413.6 - ``h``) = 1.30 and the strip's
+       rows ``s`` x (2,371.84 - ``h``) equal to ``h`` x 2,839.12 plus the
+       halos in the strip, 98.0 um, in whole rows
+     - 97.92 um (36 rows)
+   * - west strip ``s``
+     - 130.2 um from the same two equations, in whole sites
+     - 128.8 um (280 sites)
+   * - core width
+     - 128.8 + 5 x 476.56 + 416.54 + 39.78 um east channel
+     - 2,967.92 um
    * - core height
-     - 2,211.36 + 160.48 um
-     - 2,371.84 um (872 rows)
-   * - die height
-     - core height and margins of 21.76 and 20.00 um
-     - 2,413.60 um
+     - 2,371.84 - 97.92 um
+     - 2,273.92 um (836 rows)
+   * - rows of the strip
+     - 128.8 x 2,273.92 um, less the 10 um halos west of the rows and XB6
+       (1,782.7 um of macro height)
+     - +0.275 mm2
+   * - rows of the band given up
+     - 97.92 x 2,839.12 um
+     - -0.278 mm2
+   * - rows of the outline
+     - measured on the placed floorplan
+     - 2.461 mm2, 55.0%
+   * - die
+     - core and margins of 20.24 and 20.64 um (x), 21.76 and 20.00 um (y)
+     - 3,008.8 x 2,315.68 um
    * - die area and aspect
-     - 
-     - 6.95 mm2, 1.19 : 1
+     -
+     - 6.967 mm2, 1.299 : 1
 
-The placed floorplan has 2.464 mm2 of rows and starts at 54.9%. The
-channels hold only the bank registers, so the band carries the rest of the
-logic at about 63% at the start of placement, and global placement targets a
-density of 0.70 there.
+The band now runs from 711.5 to 1,608.5 um (897 um), and the side macros
+stand from 950.5 to 1,367.0 um in it. The channels hold only the bank
+registers, so the band carries most of the logic at about 63% at the start of
+placement, and global placement targets a density of 0.70 there.
 
-The aspect falls from 1.28 to 1.19 because the width stays with the macro
-rows. A wider outline of 2,990 x 2,340 um (1.28 : 1, 6.997 mm2, 54.1%) put
-the extra width into the channels, and the tree then ran nets of up to
-2.4 mm round the macros at 0.42 to 0.50 ns of slew; the builder could not
-keep a shorter distance between its cells (CTS-0945), so that outline was
-dropped.
+At placement (commit d57cb5c) the register file stands at x = 26 to 119 um,
+y = 41 to 201 um (10th to 90th percentile of its cells), over the bus pins.
+The loader and descriptor stand in the strip beside CB0, at y = 1,660 to
+2,270 um, and the output packer at the east end of the band under XB2.
 
-For a new netlist we keep the width and move the band by the change in needed
+For a new netlist we keep the strip and move the band by the change in needed
 row area over the core width, then round the core top to whole rows with the
 north row's top edge near the gcell rule. Each 2.72 um row of band height is
-7,720 um2 of rows.
+7,720 um2 of rows. A change of more than two or three rows moves the aspect
+by 0.01 and calls for the strip to be derived again.
 
 Pins
 ----
@@ -173,61 +204,68 @@ Pins
    * - interface
      - edge
      - stretch
+     - placed at commit d57cb5c
    * - ``dec_clk``, ``dec_rst_n``
      - north, at the west corner
-     - over the 20 um margin west of CB0, where the clock trunk runs down
+     - the 20 um margin over the west strip, where the clock trunk runs down
+     - x = 18.6 um
    * - demapper ``dmd_*``
      - west
-     - the band, beside and around XB6
+     - the band, beside XB6
+     - y = 1,306 to 1,586 um
    * - frame store ``fs_*``
      - east
-     - the band, beside and around XB7
-   * - AHB-Lite ``h*``, ``irq``, scan ``scan_*``, ``test_mode``
+     - the band, beside XB7
+     - y = 1,541 to 1,608 um
+   * - AHB-Lite ``h*``, ``irq``
+     - south
+     - under the west strip, west of CB3
+     - x = 20.5 to 148.3 um
+   * - scan ``scan_*``, ``test_mode``
      - south
      - the mouths of the south channels
+     - x = 566 to 2,509 um
 
 The pin script closes every stretch of die edge that a macro covers, so that
-each pin faces a channel or the band.
+each pin faces a channel, the band or the strip. The bus pins stand in one
+group of 128 um under the register file, where release 1.0 spread them over
+2.4 mm of the south edge in three groups.
 
 Clock tree
 ----------
 
-``dec_clk`` enters at the northwest corner and runs down the 20 um margin
-west of CB0 into the band. The tree builder buffers that wire and builds a
-balanced tree over the band and the channels, with the gated branches of the
-lanes, the loader and descriptor and the packer balanced against the free
-ones. The SRAM clock pins are taken off the net before the tree is built,
-because the builder would give the macros a tree of their own, and each is
-joined afterwards to the leaf net of the nearest register that drives or
-samples one of that macro's pins. A macro and its bank registers then share
-a leaf, so the half cycle from the falling edge to the read register and
-the hold checks at the SRAM inputs see no skew between trees. The
-constraints are read again once the tree stands, and timing is repaired
-after that.
+``dec_clk`` enters at the northwest corner and runs down the west strip into
+the band. The tree builder buffers that wire and builds a balanced tree over
+the band and the channels, with the gated branches of the lanes, the loader
+and descriptor and the packer balanced against the free ones. The SRAM clock
+pins are taken off the net before the tree is built, because the builder
+would give the macros a tree of their own, and each is joined afterwards to
+the leaf net of the nearest register that drives or samples one of that
+macro's pins. A macro and its bank registers then share a leaf, so the half
+cycle from the falling edge to the read register and the hold checks at the
+SRAM inputs see no skew between trees. The constraints are read again once
+the tree stands, and timing is repaired after that.
 
-The upper levels of the tree run up to 2.6 mm round the macros, so every
-level above the leaves is routed with the builder's rule, which doubles the
-spacing. Two nets were still over 0.43 ns at the flow's extraction after
-routing: the trunk from the northwest corner (2.3 mm, 0.476 ns) and a branch
-of the loader and descriptor gate that reaches round XB6 (2.6 mm,
-0.541 ns). Their drivers are already the largest clock inverters, and the
-nets are limited by their capacitance, so the ECO stage gives their far
-loads a pair of clock inverters at a third and two thirds of the way
-(``flow/eco.tcl``). The pair keeps the polarity and adds 0.07 ns to the
-insertion. We tried three other fixes and dropped them:
+A pin more than 150 um from every such leaf driver gets a driver of its own,
+a copy of the leaf driver fed from the leaf driver's input and placed at the
+pin. In this layout that is XB2's port 0. With a clock buffer after the leaf
+in its place, that pin came 0.13 ns after every register and set both the
+insertion and the skew (run 10).
 
-- a limit of 1,000 um between the builder's cells, which it could not keep
-  across the macro rows (CTS-0945);
-- a rule of three times the width on the long nets, which raised the trunk
-  to 0.549 ns, since the wider wire adds more capacitance than its lower
-  resistance saves;
-- one clock buffer halfway, which added 0.37 ns to every sink and left
-  0.523 ns at the sign-off extraction, and a second one, which took the
-  insertion to 4.60 ns.
+Every level above the leaves is routed with the builder's rule, which
+doubles the spacing. In release 1.0 the trunk ran 2.3 mm down the 20 um
+margin west of CB0, and it and a branch round XB6 were over 0.43 ns of slew
+after routing, so the ECO stage gave their far loads a pair of clock
+inverters at a third and two thirds of the way (``flow/eco.tcl``). The pair
+keeps the polarity and adds about 0.07 ns to the insertion. In the strip the
+builder can place inverters along the trunk, and no clock net reaches that
+limit. A limit of 1,000 um between the builder's cells, a rule of three
+times the width on long nets and clock buffers halfway along them were all
+tried in release 1.0 and dropped, since each raised the slew or the
+insertion.
 
 The channel banks' unused port 1 has its clock tied low with its select held
-inactive, so those six pins are not on the tree. Before the change the clock
-pin of CB3's port 1 set the latest arrival.
+inactive, so those six pins are not on the tree.
 
 ``flow/clock_report.tcl`` (``make clock-check``) reads the routed database
 with its extracted parasitics at the slow corner and measures the arrival at
@@ -240,25 +278,26 @@ on a tied SRAM clock pin whose port select is not tied inactive.
 
    * - figure
      - target
-     - routed, commit ca8938c
-     - routed, commit ae0de8d
+     - release 1.0, db5e925
+     - release 1.1, febe38b
    * - insertion, latest arrival
      - 4.5 ns
-     - 3.89 ns
      - 4.168 ns
+     - 4.111 ns
    * - skew over all sinks, SRAM pins included
      - 0.6 ns
-     - 0.48 ns (25,275 sinks)
      - 0.448 ns (25,339 sinks)
+     - 0.352 ns (25,339 sinks)
    * - port registers from their mean arrival
      - 0.2 ns (2% of the period)
-     - 0.079 ns (80)
      - 0.177 ns (68)
+     - 0.026 ns (86)
 
 The latest sinks are lane registers behind their clock gates
-(``u_core.g_lane[1].u_lane.u_outer.current[18]``), the earliest are bank
-registers of XB5 on the free clock. The port-register spread is the thinnest
-margin: 0.023 ns.
+(``u_core.g_lane[3].u_lane.u_outer.g_step[1].c1_label00[7]``), the earliest
+are CB3's read registers on the free clock, which stand in the channel
+beside their pins. Nine sinks in ten arrive between 3.90 and 4.00 ns. This
+leaves 0.39 ns of insertion and 0.25 ns of skew for the next change.
 
 The integration notes publish the mean arrival at the port registers, which
 the chip's tree must match.
@@ -326,9 +365,21 @@ Checks
 ------
 
 ``flow/check_floorplan.py`` holds the placed layout to these targets in CI:
-the utilization at the start of placement (55 +- 3%), the halos, the rows
-cut around them, a soft blockage in every channel mouth, the planned place,
-orientation and control edge of each bank, the edge of every pin, the
-routing layers (met1 to met4), the scan ports and, once they are stitched,
-the 16 chains. It reads the floorplan and placement DEF and the flow's
-settings, and ends with a line of passed and failed checks.
+the aspect of the die (1.25 to 1.35 : 1) and its area (at most 7 mm2), the
+utilization at the start of placement (55 +- 3%), the halos, the rows cut
+around them, a soft blockage in every channel mouth, the planned place,
+orientation and control edge of each bank, the edge of every pin, the bus
+pins within 200 um of each other, the routing layers (met1 to met4), the
+scan ports and, once they are stitched, the 16 chains. It reads the
+floorplan and placement DEF and the flow's settings, and ends with a line of
+passed and failed checks.
+
+On the placed layout of release 1.0 (db5e925, built again from its commit)
+the check fails twice, as it must::
+
+    FAIL aspect: 2880.00 x 2413.60 um is 1.193 : 1, wanted 1.25 to 1.35
+    FAIL bus_group: 97 bus pins from x = 437.2 to 2858.7 um, at most 200 um apart
+
+``make check-floorplan-bad`` runs it on two bad inputs in CI: the placed DEF
+with ``dmd_valid`` moved to the east edge, and the same DEF with the die of
+release 1.0.

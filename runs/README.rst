@@ -125,6 +125,19 @@ Placement figures use ideal clocks and placement parasitics.
      - 134,606 placed
      - 6.95 mm2 die, 54.9% at the start
 
+   * - `10 <10_outline_1_3.rst>`_
+     - febe38b
+     - outline 3,008.8 x 2,315.68 um (1.30 : 1), GDS with the ECO stage;
+       sign-off's slack and electrical checks
+     - 0.00 (worst +0.363, sign-off)
+     - 0.00
+     - +0.122 at ff (sign-off)
+     - 2,827 gcell edges over the adjusted capacity, all with free tracks;
+       cleared by detailed routing
+     - 0
+     - 
+     - 6.967 mm2 die, 55.0% at the start
+
 Placed hold figures are the unrepaired ones, since hold is repaired after
 the clock tree. The trial global route at commit 9198126 overflowed
 (GRT-0116, 12,459 gcell edges, worst 281% at (2401, 1476) um at the mouth of
@@ -200,3 +213,8 @@ Sign-off runs
    * - db5e925 (release 1.0)
      - ``make signoff`` from a clean clone, then ``make views``
      - SIGNOFF PASS, 29 checks, every own check and every view check passes; 53 min 57 s and 8 min 34 s (runs/09)
+   * - runs A1 to B6 of run 10 (B1 at d57cb5c, B6 at febe38b)
+     - ``signoff run signoff/kanab_fec.toml --only slack,electrical`` on each layout
+     - A1 and B1 pass; B3 fails electrical (an SRAM output at 27.86 fF), B5e
+       fails electrical (one pin at 0.530 ns); B6 passes, setup
+       +0.363 ns, hold +0.122 ns (runs/10)
