@@ -170,7 +170,8 @@ Results
 -------
 
 ``make port-result`` in the release run of ``make signoff`` from a clean clone
-of v1.0 (commit db5e925, ``runs/09``), which also synthesizes both netlists:
+of release 1.1 (commit 385d218, ``runs/11``), which also synthesizes both
+netlists. Release 1.0 (db5e925, ``runs/09``) gave the same words.
 
 .. list-table::
    :header-rows: 1

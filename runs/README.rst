@@ -138,6 +138,18 @@ Placement figures use ideal clocks and placement parasitics.
      - 
      - 6.967 mm2 die, 55.0% at the start
 
+   * - `11 <11_release_1_1.rst>`_
+     - 385d218
+     - release 1.1, clean clone, ``make signoff``, ``make views`` and
+       ``make equivalence``: SIGNOFF PASS
+     - 0.00 (worst +0.363, sign-off)
+     - 0.00
+     - +0.122 at ff (sign-off)
+     - as run 10, cleared by detailed routing
+     - 0
+     - 145,651 placed
+     - 6.967 mm2 die, 55.0% at the start
+
 Placed hold figures are the unrepaired ones, since hold is repaired after
 the clock tree. The trial global route at commit 9198126 overflowed
 (GRT-0116, 12,459 gcell edges, worst 281% at (2401, 1476) um at the mouth of
@@ -218,3 +230,9 @@ Sign-off runs
      - A1 and B1 pass; B3 fails electrical (an SRAM output at 27.86 fF), B5e
        fails electrical (one pin at 0.530 ns); B6 passes, setup
        +0.363 ns, hold +0.122 ns (runs/10)
+   * - 7f62b25
+     - ``make signoff`` from a clean clone
+     - stopped during DRC: rtl, structure, crossings, equiv, power, ir and gatesim ended in an error on a cell and a wire of one name; the 19 other checks that ran passed (runs/11)
+   * - 385d218 (release 1.1)
+     - ``make signoff`` from a clean clone, then ``make views`` and ``make equivalence``
+     - SIGNOFF PASS, 29 checks, every own check passes, the equivalence proof in 77 s; 132 min with other runs beside it (runs/11)
