@@ -3,18 +3,17 @@ Kanab-FEC integration notes
 
 The block is one hard macro, ``kanab_fec``, laid out flat on sky130_fd_sc_hd
 with fourteen ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. Its outline
-is a rectangle of 2,880 x 2,413.6 um (6.95 mm2, 1.19 : 1), and it holds
-134,606 placed cells. The ports and registers are specified in
+is a rectangle of 3,008.8 x 2,315.68 um (6.967 mm2, 1.30 : 1), and it holds
+145,651 placed cells. The ports and registers are specified in
 ``interface.rst`` and the floorplan in ``floorplan.rst``. Unless another
-source is named, the figures below come from the routed layout that passed
-sign-off in run 07 (commit a61a452). The release run of v1.0 (commit
-db5e925, run 09) rebuilt the same layout from a clean clone and gave the same
-figures.
+source is named, the figures below come from the release run of release 1.1
+(commit 7f62b25, run 11), which built the layout from a clean clone. Release
+1.0 (db5e925, run 09) had an outline of 2,880 x 2,413.6 um and other pin
+places.
 
 Signal pins touch the die edge, on met2 along the north and south edges and
 on met3 along the west and east edges. The supplies enter on met5 at the west
-and east edges. The places below are those of the run 07 layout, in um from
-the southwest corner.
+and east edges. The places below are in um from the southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -30,24 +29,23 @@ the southwest corner.
    * - ``dmd_*`` (51 pins)
      - west
      - met3
-     - y 1,466.4 to 1,586.1
+     - y 1,305.9 to 1,586.1
    * - ``fs_*`` (50 pins)
      - east
      - met3
-     - y 1,632.3 to 1,704.4
+     - y 1,541.2 to 1,607.9
    * - ``h*``, ``irq`` (97 pins)
      - south
      - met2
-     - three groups, x 437.2 to 491.5 (57 pins), 2,354.5 to 2,361.0 (8)
-       and 2,830.2 to 2,858.7 (32)
+     - one group, x 20.5 to 148.3, under the register file
    * - ``scan_*``, ``test_mode`` (34 pins)
      - south
      - met2
-     - x 446.4 to 2,402.4, at the mouths of the south channels
+     - x 566.0 to 2,509.1, at the mouths of the south channels
    * - ``VDD``, ``VSS``
      - west and east
      - met5
-     - 84 strap ends a net, y 30.6 to 2,386.0
+     - 80 strap ends a net, y 30.6 to 2,289.4
 
 Clocks
 ------
@@ -62,10 +60,10 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip's tree must therefore reach the block's clock pin earlier
 than the chip's registers at the interface by that arrival, so that both sides
 see the same edge. Sign-off measured these mean arrivals on the extracted
-layout of run 07 at a61a452 (figures ``clock_arrival_*``). They are the same
+layout of the release run (figures ``clock_arrival_*``). They are the same
 in both modes.
 
-.. list-table:: Mean clock arrival at the port registers, run 07
+.. list-table:: Mean clock arrival at the port registers, release 1.1
    :header-rows: 1
 
    * - clock
@@ -73,18 +71,20 @@ in both modes.
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``dec_clk``
-     - 4.11 ns
-     - 2.33 ns
-     - 1.58 ns
+     - 4.09 ns
+     - 2.31 ns
+     - 1.57 ns
    * - ``hclk``
-     - 1.82 ns
-     - 1.04 ns
-     - 0.72 ns
+     - 0.89 ns
+     - 0.50 ns
+     - 0.35 ns
 
-In run 07 the ``dec_clk`` port registers stand at ss within 0.177 ns of their
-mean and the ``hclk`` ones within 0.035 ns. The latest arrival at any
-``dec_clk`` sink is 4.168 ns at ss (``make clock-check``, run 07), against
-the specification's 4.5 ns.
+The ``dec_clk`` port registers stand at ss within 0.026 ns of their mean
+(``make clock-check``; sign-off's port skew is 0.140 ns). The latest arrival
+at any ``dec_clk`` sink is 4.111 ns at ss, against the specification's
+4.5 ns. The ``hclk`` arrival fell from 1.82 ns in release 1.0 to 0.89 ns,
+because the register file now stands beside its pins at the south end of
+the west strip.
 
 The chip's logic outside the block may take the following part of the period
 in functional mode. For an input it runs from the clock edge at the mean
@@ -127,9 +127,7 @@ clock edge, and the chip's capturing register may need no more hold time than
 its path from the pin provides. The block was timed with a
 ``sky130_fd_sc_hd__buf_4`` driving each input, 10 fF on each output and a
 transition limit of 0.5 ns. A weaker driver or a heavier load uses margin that
-these figures do not show. In run 07 the worst output path kept 1.387 ns of
-setup slack at ss (``fs_data[20]``) and 0.229 ns of hold slack at ff
-(``hrdata[31]``).
+these figures do not show.
 
 Resets
 ------
@@ -177,21 +175,18 @@ Test
 The block has full scan in 16 chains, each within one clock domain, with
 25,534 flops in all. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains of the run 07 layout
+.. list-table:: Scan chains of the release 1.1 layout
    :header-rows: 1
 
    * - chains
      - clock
      - flops in each
-   * - 0, 6, 10, 13
+   * - 0, 4, 10
      - ``dec_clk``
      - 1,687
-   * - 1 to 5, 7 to 9, 11, 12
+   * - 1 to 3, 5 to 9, 11 to 14
      - ``dec_clk``
      - 1,688
-   * - 14
-     - ``dec_clk``
-     - 1,689
    * - 15
      - ``hclk``
      - 217
@@ -203,7 +198,7 @@ The tester applies this protocol:
 - ``dec_rst_n`` and ``hresetn`` are held high while shifting.
 - ``scan_en`` high shifts each chain by one bit on each rising edge of its
   clock. It also opens the eleven clock gates through their test enable.
-- Both clocks run at 25 MHz. A pattern takes 1,689 ``dec_clk`` cycles to
+- Both clocks run at 25 MHz. A pattern takes 1,688 ``dec_clk`` cycles to
   load, and 217 cycles are enough on ``hclk``.
 - In shift, ``scan_in`` and ``scan_out`` have 10 ns against the clock of
   their chain, and ``scan_en`` and ``test_mode`` have 10 ns against
@@ -216,8 +211,8 @@ flop of chain ``n``, which has an asynchronous reset and drives no other port,
 so it is known from reset on and toggles with the logic. The chip can leave
 it open.
 
-Sign-off timed the shift mode at all three corners in run 07 (setup slack
-7.571 ns at ss, hold slack 0.104 ns at ff). ``make scan-shift`` shifted a
+Sign-off timed the shift mode at all three corners in the release run
+(setup slack 7.702 ns at ss, hold slack 0.122 ns at ff). ``make scan-shift`` shifted a
 pattern through all 16 chains of the final netlist without delays, and the
 scan enable tree reaches all 25,545 scan enable pins of the flops and clock
 gates with a worst transition of 0.314 ns. We did not simulate capture, and
@@ -227,22 +222,22 @@ Supply
 ------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V. Both enter only
-at the ends of the met5 straps on the west and east die edges, 84 ends a net
-(42 straps, each fed at both ends). The regular straps are 6.0 um wide at a
+at the ends of the met5 straps on the west and east die edges, 80 ends a net
+(40 straps, each fed at both ends). The regular straps are 6.0 um wide at a
 pitch of 60 um a net, with ``VDD`` and ``VSS`` alternating every 30 um, and
 four pairs of 1.74 um straps lie over the power bars of the turned SRAMs.
 ``signoff/power_sources.toml`` lists each end. The SRAM supplies and the
 wells are tied to the same pair inside the block.
 
 The chip's grid must meet each strap end on both edges. The block's IR
-figure assumes ideal supplies at all 84 ends of each net, and a strap fed at
+figure assumes ideal supplies at all 80 ends of each net, and a strap fed at
 one end drops four times as much at its far end as a strap fed at both ends
 drops at its middle.
 
 The specification allows a static drop of 3% (54 mV) on each rail, and in a
 hierarchy the block's drop and the chip's drop add. Sign-off measured the
-drop inside the block at the workload's power of 414.4 mW (run 07 at a61a452,
-an estimate, see below):
+drop inside the block at the workload's power of 421.6 mW (release run, an
+estimate, see below):
 
 .. list-table:: Static IR drop and the chip's share
    :header-rows: 1
@@ -252,17 +247,17 @@ an estimate, see below):
      - share of the 3%
      - left for the chip's grid
    * - ``VDD``
-     - 18.2 mV (1.01%)
-     - 34%
-     - 35.8 mV (1.99%)
+     - 18.8 mV (1.04%)
+     - 35%
+     - 35.2 mV (1.96%)
    * - ``VSS``
-     - 17.3 mV (0.96%)
-     - 32%
-     - 36.7 mV (2.04%)
+     - 18.9 mV (1.05%)
+     - 35%
+     - 35.1 mV (1.95%)
 
 The worst point is at XB3 in the south row. The chip's grid must keep its
 drop from the supply to the block's strap ends within the last column. At
-that power the block draws about 230 mA, an estimate for the same reason.
+that power the block draws about 234 mA, an estimate for the same reason.
 
 Keep-out and halo
 -----------------
@@ -272,11 +267,11 @@ and the ``dec_clk`` input runs on met3 along the north edge. The chip's wires
 therefore reach each pin straight from outside on the pin's layer, and the
 chip's other shapes keep the layer's spacing from the block's outline.
 
-We recommend a halo of 20 um on each side, in which the chip places no cells
-and routes freely. It is sized for the densest pin groups of the run 07
-layout, where a wire from a wider spread of chip logic needs its own track
-along the edge to reach its pin. A cell row would take met1 there for its
-rails and pins.
+We recommend a halo of 25 um on the south edge and 20 um on the others, in
+which the chip places no cells and routes freely. It is sized for the densest
+pin groups of the layout, where a wire from a wider spread of chip logic
+needs its own track along the edge to reach its pin. A cell row would take
+met1 there for its rails and pins.
 
 .. list-table::
    :header-rows: 1
@@ -286,23 +281,23 @@ rails and pins.
      - tracks along the edge
      - width needed
    * - south
-     - 64 pins on 59 um (x 437 to 496)
+     - 97 pins on 128 um (x 20 to 148)
      - met1 (0.34 um pitch) and met3 (0.68 um), 4.4 a um
-     - 14.5 um
+     - 22.0 um
    * - west
-     - 51 pins on 120 um
+     - 51 pins on 280 um
      - met2 (0.46 um pitch) and met4 (0.92 um), 3.3 a um
-     - 15.6 um
+     - 15.5 um
    * - east
-     - 50 pins on 72 um
+     - 50 pins on 67 um
      - met2 and met4
-     - 15.3 um
+     - 15.2 um
 
-Rounded up to 20 um, the halo also leaves room on the west and east for the
-met5 connections to the strap ends.
+Rounded up to 25 and 20 um, the halo also leaves room on the west and east
+for the met5 connections to the strap ends.
 
 The chip routes nothing over the block. The block's signal wires cover its
-whole area on met1 to met4 (6.88 m in run 07), and met5 carries its straps
+whole area on met1 to met4 (7.39 m in the release run), and met5 carries its straps
 across the full width. A chip wire over the block would also load block
 wires beyond what the block's extraction included. The chip's met5 straps
 beside the block line up with the block's strap ends, since those ends are
@@ -313,12 +308,12 @@ What the chip must add
 
 - Metal fill and density. The block's GDS holds no metal fill, because the
   flow's fill step only copied the database, and its DRC run did not check
-  density (run 07). The chip's fill must cover the block's area and its
+  density (release run). The chip's fill must cover the block's area and its
   density check must include it. Fill adds capacitance that the block's
-  extraction did not see, and the block's setup slack at ss is 0.036 ns
-  (run 07), so the block must be extracted and timed again with its fill.
+  extraction did not see, and the block's setup slack at ss is 0.363 ns
+  (release run), so the block must be extracted and timed again with its fill.
 - An antenna check at the edge. The block's antenna check (no net over a
-  rule in run 07) saw only the wires inside the block. A chip wire to an
+  rule in the release run) saw only the wires inside the block. A chip wire to an
   input pin adds to the antenna ratio of the cell inputs behind that pin, and
   only 14 of the 234 signal pin nets have a diode inside the block. The chip
   must check each net that crosses the edge with the chip's wires included,
@@ -336,14 +331,15 @@ at all three corners, derated by 0.90 early and 1.10 late, which is twice the
 OCV of the cells. These figures rest on it and are estimates:
 
 - Every timing path into or out of an SRAM, above all the half cycle from the
-  falling edge to the bank's read register. In run 07 the worst hold at ss
-  (0.381 ns) ends at an SRAM data input, and the worst transition (0.429 ns
-  against 0.5 ns) is at an SRAM address pin, whose limit of 0.04 ns in the
-  view is replaced by the 0.5 ns of the constraints. The worst setup path
-  (+0.036 ns) lies between lane registers and does not touch an SRAM.
+  falling edge to the bank's read register. In the release run the worst
+  hold at ss (0.346 ns) and at ff (0.124 ns, next to the worst of 0.122 ns)
+  ends at an SRAM data input of CB3, and XB7's ``addr1[2]`` has 0.358 ns of
+  transition, against a limit of 0.04 ns in the view that the 0.5 ns of the
+  constraints replaces. The worst setup path (+0.363 ns) lies between lane
+  registers and does not touch an SRAM.
 - The SRAM power, 6 mW for each macro (84 mW) by the specification. Sign-off
-  adds the view's 61.1 mW at the workload, so the 414.4 mW of run 07
-  counts the macros twice (145.1 mW for the fourteen).
+  adds the view's 61.1 mW at the workload, so the 421.6 mW of the release
+  run counts the macros twice (145.1 mW for the fourteen).
 - The static IR drop above, which uses that power.
 - The load of the SRAM clock pins on the tree, which enters the clock
   arrivals above.
@@ -416,8 +412,8 @@ file for each mode and corner. A plain timer reads them with the netlist and
 SPEF, and the check holds its worst setup and hold slack to sign-off's for
 that mode and corner, and its worst slack from the inputs and to the outputs
 to that of the project's own constraints, within 0.5 ps. In the release run
-of v1.0 (run 09) all 48 figures agreed, the largest gap being 0.061 ps
-(setup at tt, where sign-off reads the layout from its own database). ``make views-sdc-bad`` gives the slow functional file
+of release 1.1 (run 11) all 48 figures agreed, the largest gap being
+0.03 ps (setup at tt). ``make views-sdc-bad`` gives the slow functional file
 a setup uncertainty of 0.2 ns in place of 0.3 ns, and the comparison fails
 on it as it must.
 

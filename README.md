@@ -8,47 +8,48 @@ bits with eight max-log-MAP SISO lanes, fourteen 512x32 SRAMs and up to eight
 iterations. Frames of other modulations are counted and dropped. The block is
 ported from IHP SG13G2 to sky130_fd_sc_hd and runs at 100 MHz.
 
-![Routed layout, 2,880 x 2,413.6 um](runs/kanab_fec_routed.png)
+![Routed layout, 3,008.8 x 2,315.68 um](runs/kanab_fec_routed.png)
 
-**Sign-off.** The block is signed off, and release 1.0 is commit db5e925
-(tag `v1.0`). `make signoff` from a clean clone of that commit rebuilt it
-from the RTL to GDS and gave SIGNOFF PASS (29 checks), and the project's
-clock tree, floorplan, scan shift, reset and port result checks passed on the
-same layout, in 54 minutes (`runs/09`). Every figure below comes from that
-run or from `make views` in the same clone, unless another commit is named.
-The layout is the one first closed at a61a452 (`runs/07`) on the RTL frozen
-at c8b9b9e, and repeated by a clean clone of 6717cb6 (`runs/08`). The rate
-1/2 RTL before the outer-rate change was signed off at 61a416a (`runs/06`).
-The final netlist is proved equal to the RTL (at da45ae0, `runs/08`).
-`signoff/pending` holds one row, `eqcheck_bad`: a bad input of the
-equivalence check, a NAND made a NOR in a lane's metric compare, ends without
-an answer (exit 2 after 868 s) where the designs should be reported
-different, while a second bad input is reported different.
+**Sign-off.** The block is signed off. Release 1.1 is commit 385d218, laid
+out on 3,008.8 x 2,315.68 um (1.30:1, 6.967 mm2). `make signoff` from a
+clean clone of that commit rebuilt it from the RTL to GDS and gave SIGNOFF
+PASS (29 checks), and the project's clock tree, floorplan, scan shift,
+reset and port result checks passed on the same layout, in 132 minutes, slowed by runs
+beside it (`runs/11`). `make views` and `make equivalence` followed in the same clone.
+Every figure below comes from that run unless another commit is named. The
+RTL is frozen at c8b9b9e. Release 1.0 is commit db5e925 (`runs/09`), on an
+outline of 2,880 x 2,413.6 um (1.19:1), which the floorplan check now fails;
+it stays buildable from its commit. `signoff/pending` holds one row,
+`equivalence_bad`: a bad input of the equivalence check, a NAND made a NOR,
+ends without an answer (exit 2 after 1,094 s) where the designs should be
+reported different, while a second bad input is reported different.
 
 ## Targets and results
 
 Figures through the SRAM rest on its typical-only model and are estimates.
+All are from release 1.1 (385d218), `make signoff` in a clean clone, run 11,
+unless the last column says otherwise.
 
-| target | limit | measured | commit, run |
+| target | limit | measured | source |
 |---|---|---|---|
-| `dec_clk` setup at ss, 1.60 V, 100 C, OCV 5%, 0.3 ns uncertainty | slack >= 0 | worst slack +0.036 ns in func at ss (+7.571 ns in shift), TNS 0 (sign-off, SPEF) | v1.0 (db5e925), `make signoff`, runs/09 |
-| hold at ff, 50 ps uncertainty | slack >= 0 | worst slack +0.104 ns (sign-off, every corner and mode) | v1.0 (db5e925), `make signoff`, runs/09 |
-| frame cycles, decoded format with the most cycles (format 11, 8PSK, rate 7/8), eight iterations | 42,000 | 39,189 | v1.0 (db5e925), `make signoff` (bench), runs/09 |
-| cells | planned 90,000 in the plan, 180,000 ceiling | 88,612 synthesized (sign-off count), 134,606 in the routed layout | v1.0 (db5e925), `make signoff`, runs/09 |
-| outline | 7 mm2, near 1.3:1 | 6.95 mm2, 2,880 x 2,413.6 um (1.19:1; the width is set by the macro rows, see doc/floorplan.rst) | v1.0 (db5e925), `make signoff` (check-floorplan), runs/09 |
-| utilization at the start of placement, with scan | 55% | 54.9% | v1.0 (db5e925), `make signoff` (check-floorplan), runs/09 |
-| `dec_clk` insertion, skew over all registers and SRAM clock pins | 4.5 ns, 0.6 ns | 4.168 ns, 0.448 ns (routed, SPEF, ss) | v1.0 (db5e925), `make signoff` (clock-check), runs/09 |
-| port registers from their mean arrival | 2% of the period (0.2 ns) | 0.177 ns (own check and sign-off) | v1.0 (db5e925), `make signoff` (clock-check), runs/09 |
-| static IR drop, 6 mW per SRAM | 3% per rail | 1.01%, 18.2 mV at 414.4 mW, fed at the 84 strap ends of each net (estimate; the power counts the SRAMs twice, runs/06) | v1.0 (db5e925), `make signoff`, runs/09 |
-| router violations, DRC, LVS, slew | 0 | 0 router violations; DRC and LVS pass (SRAM a black box); worst slew 0.429 ns against 0.5 ns after the ECO stage | v1.0 (db5e925), `make signoff`, runs/09 |
-| full scan, 16 chains | every flop | 25,534 flops in 15 chains on `dec_clk` and one of 217 on `hclk` (217 to 1,689 flops); shift simulation passes | v1.0 (db5e925), `make signoff` (scan-shift), runs/09 |
-| no unknown control output after reset | four-state | passes on the RTL and the final netlist | v1.0 (db5e925), `make signoff` (reset-x), runs/09 |
-| equivalence of the final netlist and the RTL | proved | EQUIVALENT in 43 s, from any power-up with registers matched freely, the outer engines' read outside their value queue taken as any value; of the two bad inputs one is found different and one ends without an answer (listed in `signoff/pending`) | da45ae0 (same netlist as v1.0), `make equivalence`, `make eqcheck-bad-output`, runs/08 |
-| IHP SG13G2 reference synthesis | fourteen 2P macros | 143,394 cells, 25,534 registers, 4.47 mm2 with the macros; worst slack -1.88 ns with ideal clocks and fan-out wires, +0.05 ns by synthesis's layout estimate | v1.0 (db5e925), `make views` (`ihp_reference.rpt`), runs/09 |
-| bit-identical output, IHP and sky130 netlists | all workloads | 12 of 12 runs, 37,552 identical words | v1.0 (db5e925), `make signoff` (port-result), runs/09 |
-| hand-off views | every view built and read back | GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode and corner; the SDC's worst setup and hold in a plain timer equal sign-off's in 12 of 12 mode and corner pairs (largest gap 0.061 ps) | v1.0 (db5e925), `make views`, runs/09 |
-| coverage | 90% of lines and branches | 100% of lines (1,364), 100% of branches (507), one exclusion | v1.0 (db5e925), `make signoff`, runs/09 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 16 of 20 | v1.0 (db5e925), `make signoff`, runs/09 |
+| `dec_clk` setup at ss, 1.60 V, 100 C, OCV 5%, 0.3 ns uncertainty | slack >= 0 | worst slack +0.363 ns in func at ss (+7.702 ns in shift), TNS 0 (sign-off, SPEF) | sign-off |
+| hold at ff, 50 ps uncertainty | slack >= 0 | worst slack +0.122 ns (sign-off, every corner and mode) | sign-off |
+| frame cycles, decoded format with the most cycles (format 11, 8PSK, rate 7/8), eight iterations | 42,000 | 39,189 | sign-off (bench) |
+| cells | planned 90,000 in the plan, 180,000 ceiling | 88,612 synthesized (sign-off count), 145,651 in the routed layout | sign-off |
+| outline | 7 mm2, near 1.3:1 | 6.967 mm2, 3,008.8 x 2,315.68 um (1.299:1; derived in doc/floorplan.rst) | `make check-floorplan` |
+| utilization at the start of placement, with scan | 55% | 55.0% | `make check-floorplan` |
+| `dec_clk` insertion, skew over all registers and SRAM clock pins | 4.5 ns, 0.6 ns | 4.111 ns, 0.352 ns (routed, SPEF, ss) | `make clock-check` |
+| port registers from their mean arrival | 2% of the period (0.2 ns) | 0.026 ns (own check), 0.140 ns (sign-off) | `make clock-check`, sign-off |
+| static IR drop, 6 mW per SRAM | 3% per rail | 1.05%, 18.9 mV at 421.6 mW, fed at the 80 strap ends of each net (estimate; the power counts the SRAMs twice, runs/06) | sign-off |
+| router violations, DRC, LVS, slew, capacitance | 0 | 0 router violations; DRC and LVS pass (SRAM a black box); no pin over 0.40 ns of slew at the flow's extraction after the ECO stage, electrical passes at sign-off's | sign-off |
+| full scan, 16 chains | every flop | 25,534 flops in 15 chains on `dec_clk` and one of 217 on `hclk` (217 to 1,688 flops); shift simulation passes | `make scan-shift` |
+| no unknown control output after reset | four-state | passes on the RTL and the final netlist | `make reset-x` |
+| equivalence of the final netlist and the RTL | proved | EQUIVALENT in 77 s, from any power-up with registers matched freely, the outer engines' read outside their value queue taken as any value; of the two bad inputs one is found different (267 s) and one ends without an answer (listed in `signoff/pending`) | `make equivalence` in the release clone; bad inputs on the same netlist in the working build, runs/11 |
+| IHP SG13G2 reference synthesis | fourteen 2P macros | 143,394 cells, 25,534 registers, 4.47 mm2 with the macros; worst slack -1.88 ns with ideal clocks and fan-out wires, +0.05 ns by synthesis's layout estimate | `make views` (`ihp_reference.rpt`) |
+| bit-identical output, IHP and sky130 netlists | all workloads | 12 of 12 runs, 37,552 identical words | `make port-result` |
+| hand-off views | every view built and read back | GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode and corner; 72 checks and read-backs pass, and the SDC's worst setup and hold in a plain timer equal sign-off's in 12 of 12 mode and corner pairs (largest gap 0.03 ps) | `make views` |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches, one exclusion | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 16 of 20 | sign-off |
 
 ## Building and testing
 
@@ -77,7 +78,9 @@ shows as OPEN when it fails and fails when it passes. Other targets:
 | `make bench` | the testbench on the RTL under sign-off |
 | `make synth`, `make synth-ihp` | synthesis for sky130 and the IHP reference |
 | `make eco`, `make finish`, `make final-picture` | the ECO stage on the routed database (fixes the last slew misses, saves `5_4_eco.odb`); the flow from the netlist to GDS, ECO stage included; a picture of the routed layout |
-| `make clock-check`, `make check-floorplan` | insertion, skew and port-register spread; outline, utilization, keep-outs, pin sides, macro orientation, chains and routing layers |
+| `make clock-check`, `make check-floorplan`, `make check-floorplan-bad` | insertion, skew and port-register spread; aspect, die area, utilization, keep-outs, pin sides, the bus pins' group, macro orientation, chains and routing layers; the floorplan check on two bad inputs, which must fail |
+| `make equivalence`, `make equivalence-bad`, `make equivalence-bad-output` | the equivalence check of the final netlist against the RTL, and on two bad inputs, which must be reported different |
+| `make power-sources` | writes `signoff/power_sources.toml` (the strap ends) from the routed DEF |
 | `make scan-shift`, `make reset-x`, `make port-result` | the scan shift through all 16 chains, the four-state reset simulation, the IHP against sky130 port result |
 | `make signoff` | from a clean checkout to GDS, the whole sign-off run (recorded in `runs/signoff.csv`), then the project's own checks |
 | `make views`, `make views-sdc-bad` | every hand-off view of the routed layout into `build/kanab_fec/views`, each read back, with the constraints' slack held to sign-off's; the same comparison on a changed uncertainty, which must fail |
@@ -95,9 +98,15 @@ the chip must add. `doc/port.rst` is the port note.
 
 ## Open
 
-- Setup margin at ss is +0.036 ns, on the lane window buffer's read to the
-  odd-step sums of the outer engine, and the port registers stand within
-  0.177 ns of their mean arrival against 0.2 ns.
+- `make equivalence-bad` (a NAND made a NOR) ends without an answer instead
+  of reporting the difference (`signoff/pending`, `equivalence_bad`).
+- Global routing is more crowded than in release 1.0 (8.9% of the die above
+  100% against 2.5%), north of XB6's northeast corner. Detailed routing
+  clears it without a violation, and XB6 has not been moved to open it
+  (runs/10).
+- The legalizer moves most bank registers out of the channels to the band's
+  edge, up to 300 um from their SRAM pins. Keeping them at the pins broke
+  the clock targets (runs/10), so the layout keeps that placement.
 - The punctured formats need 8.5 to 13 dB for error-free frames in the
   model, because window ends fall on one-bit steps. No error-rate target is
   stated.
@@ -105,9 +114,6 @@ the chip must add. `doc/port.rst` is the port note.
   model's estimates are below 35,000 cycles.
 - Every SRAM figure rests on the kit's typical-only model, and the power and
   IR figures count the SRAMs twice (Liberty and the 6 mW each).
-- `make eqcheck-bad` (a NAND made a NOR in a lane's metric compare) ends
-  without an answer instead of reporting the difference; the swapped netlist
-  still fails `make equivalence` (`signoff/pending`, `eqcheck_bad`).
 - The outer engines read below the first slot of their value queue while
   its output is not valid. The read is an x in the RTL simulation, and its
   value reaches no port, which the equivalence proof shows by taking it as
