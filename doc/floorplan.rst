@@ -279,7 +279,7 @@ on a tied SRAM clock pin whose port select is not tied inactive.
    * - figure
      - target
      - release 1.0, db5e925
-     - release 1.1, febe38b
+     - release 1.1, 385d218
    * - insertion, latest arrival
      - 4.5 ns
      - 4.168 ns
