@@ -19,7 +19,7 @@ beside it (`runs/11`). `make views` and `make equivalence` followed in the same 
 Every figure below comes from that run unless another commit is named. The
 RTL is frozen at c8b9b9e. Release 1.0 is commit db5e925 (`runs/09`), on an
 outline of 2,880 x 2,413.6 um (1.19:1), which the floorplan check now fails;
-it stays buildable from its commit. `signoff/pending` holds one row,
+it stays buildable from its commit (rebuilt to global routing in `runs/10`). `signoff/pending` holds one row,
 `equivalence_bad`: a bad input of the equivalence check, a NAND made a NOR,
 ends without an answer (exit 2 after 1,094 s) where the designs should be
 reported different, while a second bad input is reported different.
