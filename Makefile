@@ -58,6 +58,33 @@ check-floorplan-bad: place-def
 	grep "FAIL aspect: 2880.00 x 2413.60 um" $(BAD_OUTLINE_DEF).log
 	@echo "check-floorplan-bad: the check failed on both bad inputs, as it must"
 
+# RELEASE 1.2 SOURCES
+# Release 1.2 is release 1.1 with the descriptor threshold ECO. Its RTL and
+# testbench changes stand as patches in eco/, applied to a copy of the
+# released sources, and the copy's design.json names the copied files.
+ECO_SRC = $(BUILD_DIR)/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_CONFIG = signoff/kanab_fec_eco.toml
+
+$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ build/eco/src/
+
+.PHONY: eco-source eco-bench eco-function
+eco-source: $(ECO_SRC)/design.json
+
+eco-bench: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-bench
+
+eco-function: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco-function
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash tests/ci.sh
