@@ -17,6 +17,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(
         description="Runs the bench on the sky130 and IHP SG13G2 netlists and compares what leaves the ports.")
     parser.add_argument("--root", type=Path, required=True, help="project checkout")
+    parser.add_argument("--design", type=Path, help="design.json whose bench runs, by default the checkout's")
     parser.add_argument("--out", type=Path, required=True, help="build folder of this check")
     parser.add_argument("--simulate", action="store_true", help="run the bench on both netlists")
     parser.add_argument("--compare", action="store_true", help="compare the captured streams")
@@ -37,8 +38,8 @@ def parse_arguments():
 
 
 # RUNS
-def read_runs(root):
-    design = json.loads((root / "design.json").read_text())
+def read_runs(path):
+    design = json.loads(path.read_text())
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     runs = []
@@ -281,7 +282,7 @@ def main():
     arguments = parse_arguments()
     arguments.root = arguments.root.resolve()
     arguments.out = arguments.out.resolve()
-    bench, runs = read_runs(arguments.root)
+    bench, runs = read_runs(arguments.design or arguments.root / "design.json")
     if arguments.simulate:
         simulate(arguments, bench, runs)
     if arguments.compare:
