@@ -8,6 +8,7 @@ SIGNOFF_OUT = $(BUILD_DIR)/signoff
 export BUILD_DIR NUM_CORES
 
 include tools/tools.mk
+include tools/eco.mk
 
 .PHONY: all model bench function early layout-checks check-floorplan-bad ci signoff own-checks clean
 
@@ -62,39 +63,46 @@ check-floorplan-bad: place-def
 # Release 1.2 is release 1.1 with the descriptor threshold ECO. Its RTL and
 # testbench changes stand as patches in eco/, applied to a copy of the
 # released sources, and the copy's design.json names the copied files.
-ECO_SRC = $(BUILD_DIR)/eco/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_CONFIG = signoff/kanab_fec_eco.toml
+THRESHOLD_PATCHES = $(sort $(wildcard eco/*.patch))
+THRESHOLD_CONFIG = signoff/kanab_fec_eco.toml
 
-$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+$(THRESHOLD_SRC)/design.json: design.json $(THRESHOLD_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv)
+	rm -rf $(THRESHOLD_SRC)
+	mkdir -p $(THRESHOLD_SRC)
+	cp -r rtl tb design.json $(THRESHOLD_SRC)/
+	for patch in $(THRESHOLD_PATCHES); do patch -d $(THRESHOLD_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  d["files"] = [sys.argv[2] + f for f in d["files"]]; \
 	  d["bench"]["files"] = [sys.argv[2] + f for f in d["bench"]["files"]]; \
 	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ build/eco/src/
 
 .PHONY: eco-source eco-bench eco-function
-eco-source: $(ECO_SRC)/design.json
+eco-source: $(THRESHOLD_SRC)/design.json
 
 eco-bench: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-bench
+	$(SIGNOFF) run $(THRESHOLD_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-bench
 
 eco-function: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco-function
+	$(SIGNOFF) run $(THRESHOLD_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco-function
 
 # CONTINUOUS INTEGRATION
 ci:
 	bash tests/ci.sh
 
 # WHOLE SIGN-OFF
-# The command's run is recorded in runs/signoff.csv. The project's own checks
-# run after it whatever its verdict, and every failure fails the target.
+# Release 1.1 and then release 1.2, its ECO, each signed off by the command
+# (recorded in runs/signoff.csv) and held to the project's own checks. Every
+# step runs whatever the verdict before it, and every failure fails the
+# target.
 signoff: finish synth
 	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/kanab_fec; status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+
+.PHONY: eco-signoff
+eco-signoff: eco-layout eco-synth eco-source
+	$(SIGNOFF) run $(THRESHOLD_CONFIG) --record --out $(SIGNOFF_OUT)/kanab_fec_eco; status=$$?; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
 
 own-checks: finish
 	status=0; \

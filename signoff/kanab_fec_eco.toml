@@ -1,10 +1,12 @@
-include = ["signoff/kanab_fec.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/kanab_fec.limits.toml", "signoff/power_sources.toml", "signoff/kanab_fec_eco_frozen.toml"]
 design = "build/eco/src/design.json"
 
+# Release 1.2: the patched sources and their synthesis under build/eco, and
+# the layout of the ECO on release 1.1's routed database.
 [files]
-synth = "build/kanab_fec/synth/kanab_fec.v"
-def = "build/kanab_fec/flow/results/sky130hd/kanab_fec/base/6_final.def"
-gds = "build/kanab_fec/flow/results/sky130hd/kanab_fec/base/6_final.gds"
+synth = "build/eco/synth/kanab_fec.v"
+def = "build/kanab_fec/flow/results/sky130hd/kanab_fec/eco/6_final.def"
+gds = "build/kanab_fec/flow/results/sky130hd/kanab_fec/eco/6_final.gds"
 
 # The kit's LEF states no antenna gate area; the flow's run-time copy gives
 # every input 0.06 um2, so the antenna check covers the nets into the macros.
@@ -75,10 +77,8 @@ what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "hsize", "hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "every access is a full word at a word address, and burst, protection, lock and the SEQ/NONSEQ distinction change nothing in this slave"
 
-[[allow]]
-what = "unread_input"
-names = ["hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "no writable register field lies in these bits of the write data"
+# DESC_THRESHOLD reads write data bits 11:0 and saturates on any of bits
+# 31:12, so no write data bit is unread in release 1.2.
 
 # CROSSINGS
 [[crossing]]
@@ -96,7 +96,7 @@ reason = "the decoder reset is asserted asynchronously and released through its 
 scheme = "qualified"
 from = ["u_regs.u_cfg_cross.held"]
 to = ["u_regs.u_cfg_cross.dst_data"]
-reason = "held configuration, loaded into the decoder domain only after the synchronized request shows it stable"
+reason = "held configuration, the threshold included, loaded into the decoder domain only after the synchronized request shows it stable"
 
 [[crossing]]
 scheme = "qualified"
@@ -118,3 +118,21 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# ECO TARGETS
+# The planned size of the ECO is derived in runs/12_release_1_2_eco.rst.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 220
+
+[[goal]]
+figure = "cells_removed"
+max = 3
+
+[[goal]]
+figure = "nets_rerouted"
+max = 340

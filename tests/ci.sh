@@ -56,6 +56,9 @@ signoff_step() {
 # SIGN-OFF OF THE SOURCES
 step function signoff_step "$LOG_DIR/function.out" make --no-print-directory function
 
+# RELEASE 1.2 SOURCES: THE PATCHED COPY'S LOCK, DESIGN AND BENCH
+step eco_bench signoff_step "$LOG_DIR/eco_bench.out" make --no-print-directory eco-bench
+
 # SYNTHESIS AND LAYOUT AT FULL SIZE
 step synth make --no-print-directory synth
 step place make --no-print-directory place-def
