@@ -238,3 +238,77 @@ Throughput.
      - The loop is folded as in the radix-2 engine: 24 three-operand signs
        and a 4:1 select.
      - Synthesis and placement timing of the changed RTL.
+
+Release 1.2 review
+------------------
+
+The plan's change for release 1.2 (``DESC_THRESHOLD``, made as an ECO on
+release 1.1's routed database) was reviewed in the same way before the ECO
+was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R9
+     - A write of ``DESC_THRESHOLD`` while the decoder is idle. If the new
+       decoder-side copy bits take the nearest ``dec_clk`` leaf and that leaf
+       is behind a lane's clock gate, the gate is off when the copy completes,
+       the bits miss their capture, and the next frame is judged against 384
+       while ``ITER_LIMIT`` from the same write is applied.
+     - high
+     - Each new register takes its clock from the same clock net as its
+       counterpart in release 1.1 (the copy's ``dst_data``, the bus
+       registers), at that net's leaf nearest to it, and its reset from its
+       own domain's synchronized reset. The ECO script finds the leaves by
+       walking the counterpart's tree from its root, and stops at clock
+       gates.
+     - The testbench's write while the decoder is idle, run on the patched
+       RTL and at sign-off on the ECO netlist (gatesim); ``make
+       eco-clock-check`` with the new sinks.
+   * - R10
+     - The address decode, the ``hrdata`` read multiplexer and the crossing's
+       cones are rebuilt by synthesis of the patched RTL with new generated
+       names that match nothing in release 1.1, so copying "the new cells"
+       either replaces cells that ``except`` does not list or leaves 0x028
+       neither writable nor readable.
+     - medium
+     - ``flow/threshold_eco.tcl`` is written against release 1.1's own nets,
+       found by register names and ports. New logic is added at the ends of
+       existing cones (the ``hrdata`` D pins, the copy's load enable), and the
+       three removed cells are listed under ``except``.
+     - Sign-off's ``frozen``, ``equiv`` and ``rtl`` checks in
+       ``signoff/kanab_fec_eco.toml``; ``make eco-equivalence``.
+   * - R11
+     - Taking the ``hwdata`` bits off the unread-input list of release 1.1's
+       configuration makes 1.1 fail its structure check, although nothing in
+       it changed.
+     - low
+     - ``signoff/kanab_fec.toml`` is not touched. The ECO's configuration has
+       its own list, without the write data bits.
+     - ``make signoff`` signs off both configurations.
+   * - R12
+     - With a 13-bit signed field, a write of 5,000 meant as "reject every
+       descriptor" stores -3,192 and accepts every descriptor, noise
+       included.
+     - low
+     - An unsigned field [11:0]. A write with any of bits 31:12 set stores
+       4,095, as ``ITER_LIMIT`` saturates.
+     - The testbench's writes of 0, 2,048, 4,095 and a value with upper bits
+       set, checked against the model.
+   * - R13
+     - After ``dec_rst_n`` alone the decoder's copy is 384 until the copy
+       resends the register, so a frame that starts in the first cycle after
+       the reset might be judged against 384.
+     - none (not a fault as planned)
+     - No change. The copy latency (30 ``dec_clk`` plus 6 ``hclk`` cycles,
+       about 45 ``dec_clk`` cycles) is far shorter than the time from a
+       frame's first beat to its decision (8 beats and about 230 cycles), and
+       the specification states this bound as for ``ITER_LIMIT``.
+     - The testbench's non-default threshold across each reset alone, with a
+       frame and an AHB access in the first cycle after it ends.

@@ -258,18 +258,30 @@ Registers
      - 0
      - [4:0] format of the last frame after the override (0 for a corrupt
        descriptor), [11:8] the iteration limit it was given
+   * - 0x028
+     - ``DESC_THRESHOLD``
+     - RW
+     - 0x00000180 (384)
+     - [11:0] acceptance bound of the descriptor decision, unsigned
+       (release 1.2)
 
-Unused bits read 0.
+Unused bits read 0. In release 1.1 offset 0x028 is unused and reads 0.
 
 - ``ITER_LIMIT`` is saturated when written: 0 is stored as 1 and any value
   above 8 as 8. It always reads back as 1 to 8.
 - ``OVERRIDE.FORMAT`` values 0 and 28 to 31 with ``ENABLE`` set make every frame
   a dropped frame.
-- ``ITER_LIMIT`` and ``OVERRIDE`` are copied to the decoder continuously. A
-  frame uses the values that the decoder holds at its descriptor decision, so
-  a write takes effect from the first frame whose decision comes at least 30
-  ``dec_clk`` cycles plus 6 ``hclk`` cycles after the write. A frame already in
-  flight is not changed.
+- A write of ``DESC_THRESHOLD`` with any of bits 31:12 set stores 4095, as
+  ``ITER_LIMIT`` saturates, so an out-of-range bound rejects every
+  descriptor. A read returns the field with bits 31:12 at 0.
+- ``ITER_LIMIT``, ``OVERRIDE`` and ``DESC_THRESHOLD`` are copied to the decoder
+  continuously, all three as one word. A frame uses the values that the
+  decoder holds at its descriptor decision, so a write takes effect from the
+  first frame whose decision comes at least 30 ``dec_clk`` cycles plus 6
+  ``hclk`` cycles after the write. A frame whose decision comes earlier than
+  that after a write takes either the old or the new values, never a mix of
+  bits of the two, and never the new values before the write. A frame already
+  in flight is not changed.
 
 Counters and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -320,10 +332,14 @@ Resets
      - the AHB slave, every register and the bus side of both crossings
 
 Each reset alone leaves the other domain running. After ``hresetn`` alone the
-decoder keeps its copy of ``ITER_LIMIT`` and ``OVERRIDE`` until the register
-reset values reach it through the crossing; a frame decided in that time uses
-the old values. After ``dec_rst_n`` alone the bus side keeps its registers and
-the decoder receives them again within the copy latency above. No port
+decoder keeps its copy of ``ITER_LIMIT``, ``OVERRIDE`` and ``DESC_THRESHOLD``
+until the register reset values reach it through the crossing; a frame decided
+in that time uses the old values. After ``dec_rst_n`` alone the bus side keeps
+its registers, the decoder's copy restarts at the reset values (8, no
+override, 384) and receives the registers again within the copy latency
+above. That latency is far shorter than the time from a frame's first beat to
+its decision (8 beats and about 230 cycles), so a frame that starts in the
+first cycle after ``dec_rst_n`` rises is judged with the programmed values. No port
 accepts a transfer while the logic behind it is in reset: ``dmd_ready`` and
 ``fs_valid`` are low while the decoder is in reset, and the AHB slave is
 entirely in reset while ``hresetn`` is low.

@@ -760,8 +760,13 @@ Frame handling
   descriptor and the data starts at beat 8.
 - The descriptor decision is the format ``f`` of the largest correlation
   ``S[f] = sum over i of (d_f[i] ? -v[i] : v[i])``, the lowest ``f`` on a tie.
-  If the largest ``S[f]`` is below 384 the descriptor is corrupt, and the
-  frame is counted as a descriptor error and dropped.
+  If the largest ``S[f]`` is below the acceptance bound the descriptor is
+  corrupt, and the frame is counted as a descriptor error and dropped. The
+  bound is 384 in release 1.1. In release 1.2 it is ``DESC_THRESHOLD``
+  (unsigned, 0 to 4,095, reset 384), and a largest ``S[f]`` equal to it is
+  accepted. Since ``S[f]`` lies between -2,048 and 2,048, a bound of 0
+  accepts every descriptor whose best correlation is not negative, and any
+  bound above 2,048 rejects every descriptor.
 - With the override enabled, its format replaces the decision, whatever the
   correlation gave.
 - A frame of a format that is not decoded is counted as dropped.
@@ -769,8 +774,8 @@ Frame handling
   is discarded and counted as a partial frame.
 - Beats after the frame's last data beat are accepted and dropped until the
   next ``dmd_sof``.
-- The iteration limit and the override are sampled at the frame's descriptor
-  decision.
+- The iteration limit, the override and the acceptance bound are sampled at
+  the frame's descriptor decision.
 
 Clocks, resets and modes
 ------------------------
