@@ -622,6 +622,190 @@ lane gates therefore rests on reading the RTL.
 Apart from the descriptor variant and the packing copy above, the reasons
 rest on reading the RTL.
 
+Release 1.2: descriptor threshold
+---------------------------------
+
+Release 1.2 makes the acceptance bound of the descriptor decision a register,
+``DESC_THRESHOLD`` at 0x028 (reset 384, field [11:0], any of bits 31:12 in a
+write stores 4,095). A descriptor is corrupt when its largest correlation is
+below the field. The testbench change stands in
+``eco/threshold_bench.patch`` and is applied with the RTL patch by
+``make eco-source``, so the bench of release 1.1 in ``tb/`` and its case
+files stay as released.
+
+Model and threshold files
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``descriptor_decision`` and ``run_stream`` in ``model/kanab_model.py`` take
+the threshold, with 384 as the default, so every earlier case file is the
+same. ``threshold_written`` gives the stored field of a 32-bit write.
+``model/make_cases.py`` also writes these files, and ``--check`` compares
+them with the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``threshold.memh``
+     - one record per frame and threshold, in the layout of ``index.memh``
+       with the threshold in bits 55:44 in place of the data format and
+       override; bit 7 of the case number marks a threshold frame
+   * - ``threshold_frame_N_beats.memh``
+     - three frames with 60 data beats that no case holds: the probe (format
+       25 at level 31, ``S = 1,984``), the strongest descriptor (format 13 at
+       +31 and -32, ``S = 2,016``, the largest any descriptor reaches) and a
+       descriptor at minus the sum of all codewords (every ``S[f] = -64``)
+   * - ``threshold_case_NN_words.memh``
+     - the words of cases 16 and 19, which are corrupt at 384, when a
+       threshold at their correlation (0 and 383) lets them decode
+
+The records put case 2 (``S[1] = 502``, bit 6 set) at 502 and 503, case 14
+(``S[13] = 542``, bit 6 clear) at 541, 542 and 543, case 19 at 383, case 16
+at 0 and 1, the negative descriptor at 0, the strongest one at 2,016, 2,017,
+2,048 and 4,095, and the probe at 0, 384, 1,984 and 1,985. On loading the
+table the bench checks that its own rule (accepted when ``S`` is at least the
+threshold) gives the model's outcome for every record. ``queue_case`` applies
+the same rule to the correlation in ``index.memh`` whenever the decoder holds
+a threshold other than 384 and no override.
+
+Checks added to the runs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After each threshold frame the bench waits for a quiet state and then checks
+``LAST_FORMAT`` (format 0 and the frame's limit for a corrupt descriptor),
+``irq`` against ``IRQ_STATUS & IRQ_ENABLE``, the four counters and
+``IRQ_STATUS`` exactly. The number of runs stays at twelve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - also checks
+   * - ``test=bus``
+     - reset value 384; each single bit of ``hwdata`` and ten other values
+       written and read back (bits 31:12 give 4,095); byte addresses; no
+       change from writes elsewhere; 0x028 in the 400 random transfers and
+       the register model; ``CTRL`` at 2 and the threshold at 503 written
+       while the decoder is idle, then case 2 (corrupt), then 502 (decoded at
+       limit 2)
+   * - ``test=frames``
+     - every record of ``threshold.memh``, with only ``DESC_ERROR`` enabled
+       in ``IRQ_ENABLE`` and 4,095 written as 0x10180; then at 4,095 the
+       override to format 1 on case 2 (decoded) and to format 13 on the
+       strongest descriptor (dropped)
+   * - ``test=dec_reset``
+     - ``DESC_THRESHOLD`` at 503 across ``dec_rst_n`` alone, case 2 offered
+       from before the release and a read of the register on the first
+       ``hclk`` edge after it (corrupt, so the decoder took 503 again and not
+       384); then the same with a write of 502 on that edge (decoded)
+   * - ``test=bus_reset``
+     - ``DESC_THRESHOLD`` at 1,985 across ``hresetn`` alone, with the probe
+       taken on the first ``dec_clk`` edge after the release and a read on
+       the first ``hclk`` edge (reads 384, probe dropped); then a write of
+       1,985 on that edge (probe corrupt)
+   * - ``test=sweep_bus``
+     - the threshold written between 1,984 and 1,985 in both directions at
+       offsets from -7 to 273 cycles after a probe's eighth beat, every 20
+       cycles and then every second cycle across the change, each followed
+       by a probe that must take the new value; then between 1,984 and 63,
+       where any mix of the two values' bits above 1,984 shows as a corrupt
+       descriptor
+   * - ``test=dec_reset +seed=3 +test_mode=1``
+     - as ``test=dec_reset``, with ``test_mode`` high
+
+0x028 is no longer an unmapped address, so the unmapped read and write
+checks of the ``bus`` run moved to 0x02C.
+
+In ``sweep_bus`` an offset is measured to the edge that ends the write. A
+decision must take the new value when the write ends a copy latency (49
+cycles with alignment) before the earliest decision (50 cycles after the
+eighth beat), and the old one when it ends after the latest (240 cycles).
+The largest offset that took the new value and the smallest that kept the
+old one must lie less than a copy latency apart, because the decision of a
+probe without gaps comes at a fixed cycle.
+
+Results
+~~~~~~~
+
+We ran ``make eco-source`` and then
+``signoff run signoff/kanab_fec_eco.toml --only lock,design,bench,coverage,mutants``
+at commit b59eb51, on the RTL of ``eco/threshold_rtl.patch``. Every run
+passed and ``bench_frame_cycles`` stayed at 39,189. ``make model`` passed its
+17 self-checks and found the 62 case files equal to the generator's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - bench
+     - 12 of 12 runs pass
+     - every run
+   * - line coverage
+     - 1,369 of 1,369
+     - 90%
+   * - branch coverage
+     - 512 of 512
+     - 90%
+   * - mutants, all modules
+     - 28 of 30
+     - 26
+   * - mutants, control logic
+     - 16 of 20
+     - 14
+
+The draw put two mutants on the new logic, and both were caught:
+
+- Mutant 16 inverts bit 10 of the crossing's held word, which is bit 0 of
+  the threshold. The ``bus_reset`` run fails on the probe before the first
+  bus reset, which 1,985 must make corrupt and which came out dropped.
+- Mutant 24 inverts ``best_score[6]`` at the register's output, as in release
+  1.1. With a threshold that is not a multiple of 128 the inverted bit now
+  crosses it. The ``bus`` run fails on case 2 at 502, whose correlation (502)
+  has bit 6 set and reads as 438 at the decision, so the frame is dropped
+  and its data beats come where the bench expects a load.
+
+No mutant fell on the compare itself or on the register and its write
+saturation. Mutants 0, 31 and 99 were proved equivalent and 11 and 105 set
+aside, and the six survivors (15, 18, 90, 93, 96 and 97) are the mutants of
+release 1.1 listed above, for the same reasons.
+
+A second draw (``--only lock,design,bench,mutants --seed 2``, at commit
+fbd4e1d with the same bench) caught 28 of 30 over all modules and 18 of 20 in
+control logic. It put no mutant on the threshold logic. Two of its survivors
+are in the settings copy: mutant 10 loads ``dst_data`` from ``held`` in
+every cycle instead of after the synchronized request, and mutant 94 leaves
+the bus side's first request synchronizer stage without reset, where after
+``hresetn`` it already holds the decoder's request, which that reset does not
+change. Both only move the time at which the decoder takes a new word to
+earlier within the copy latency, and ``held`` changes only after a write or
+a bus reset, so no frame sees a value before its write. The hazard of mutant
+10 is the capture of a changing word across clocks, which a zero-delay
+simulation cannot show. Its other survivors (23 and 103) are in the lanes
+and were not analysed.
+
+The twelve runs simulate 1,110,815 ``dec_clk`` cycles together, against
+982,138 for the bench of release 1.1 on the same RTL. The additions are
+41,670 cycles in ``frames``, 56,970 in ``sweep_bus``, 12,020 in ``bus``,
+8,091 and 8,086 in the two ``dec_reset`` runs and 1,840 in ``bus_reset``. On
+this machine, which was shared by other runs at the time, the twelve runs
+took 30.0 s of Verilator time together, of which 9.7 s were ``frames`` and
+1.3 s ``sweep_bus``.
+
+In ``sweep_bus`` the new value was taken up to 211 cycles after the probe's
+eighth beat and the old one kept from 219, so the decision sits between them
+and the spread (8 cycles) is well inside the copy latency.
+
+Not run: the testbench on the ECO netlist (the ``gatesim`` check, where the
+idle write matters most, because a new copy register clocked behind a closed
+gate would only miss its capture in the netlist), the equivalence proof, the
+runs in the simulator, and the lock comparison, which was not applicable
+from the working copy that ran the checks (its limits file is unchanged). The observable
+outcome of a mixed copy is only a corrupt descriptor, so a mix that leaves
+the field at or below the probe's correlation is not seen.
+
 Equivalence
 -----------
 

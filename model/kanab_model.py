@@ -13,7 +13,8 @@ SLOTS = 6                   # extrinsic values per bank word
 BEAT_VALUES = 8
 DESCRIPTOR_BITS = 64
 DESCRIPTOR_BEATS = DESCRIPTOR_BITS // BEAT_VALUES
-DESCRIPTOR_THRESHOLD = 384
+DESCRIPTOR_THRESHOLD = 384       # reset value of DESC_THRESHOLD
+THRESHOLD_FIELD = 0xFFF
 CHANNEL_LIMIT = 7
 EXTRINSIC_LIMIT = 15
 INNER_START = 31
@@ -549,12 +550,17 @@ def descriptor_scores(values):
     return np.where(CODEBOOK == 1, -values, values).sum(axis=1)
 
 
-def descriptor_decision(values):
+def descriptor_decision(values, threshold=DESCRIPTOR_THRESHOLD):
     """Return (format or 0 for a corrupt descriptor, best format, its score)."""
     scores = descriptor_scores(values)
     best = int(np.argmax(scores)) + 1
     score = int(scores[best - 1])
-    return (best if score >= DESCRIPTOR_THRESHOLD else 0), best, score
+    return (best if score >= threshold else 0), best, score
+
+
+def threshold_written(data):
+    """DESC_THRESHOLD after a write of the 32-bit data; bits 31:12 saturate it."""
+    return THRESHOLD_FIELD if data & ~THRESHOLD_FIELD else data
 
 
 # ARITHMETIC
@@ -812,25 +818,27 @@ def loader(values):
     return np.clip(np.asarray(values, dtype=np.int64), -CHANNEL_LIMIT, CHANNEL_LIMIT)
 
 
-def decide_format(descriptor, override=None):
+def decide_format(descriptor, override=None, threshold=DESCRIPTOR_THRESHOLD):
     """Format that the frame is handled as.
 
     Without an override, 0 stands for a corrupt descriptor. An override
     replaces the decision even when the descriptor is corrupt, and an
     override of 0 or 28 .. 31 drops the frame.
     """
-    decided, best, score = descriptor_decision(descriptor)
+    decided, best, score = descriptor_decision(descriptor, threshold)
     if override is not None:
         decided = override
     return decided, best, score
 
 
-def run_stream(beats, limit=MAX_ITERATIONS, override=None, record=False):
+def run_stream(beats, limit=MAX_ITERATIONS, override=None, record=False,
+               threshold=DESCRIPTOR_THRESHOLD):
     """Frames that a stream of beats gives, in order.
 
     beats holds integers with dmd_sof in bit 48 and dmd_data in bits 47:0.
     override is None, or the format that OVERRIDE forces (0 and 28 .. 31 drop
-    the frame). Every frame uses the same limit and override.
+    the frame). threshold is the DESC_THRESHOLD field. Every frame uses the
+    same limit, override and threshold.
     """
     results = []
     frame = None
@@ -844,7 +852,7 @@ def run_stream(beats, limit=MAX_ITERATIONS, override=None, record=False):
             continue
         frame["values"].extend(values)
         if frame["state"] == "descriptor" and len(frame["values"]) == DESCRIPTOR_BITS:
-            decided, best, score = decide_format(frame["values"], override)
+            decided, best, score = decide_format(frame["values"], override, threshold)
             frame["best"], frame["score"], frame["format"] = best, score, decided
             frame["values"] = []
             if decided == 0 and override is None:

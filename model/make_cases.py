@@ -142,6 +142,55 @@ def descriptor_values(case, rng, sigma):
     return km.soft_values(km.descriptor_bits(number), sigma, rng)
 
 
+# THRESHOLD FRAMES
+# Descriptors for DESC_THRESHOLD that the case list does not hold. Each has
+# 60 beats of random data and is never decoded.
+
+EXTRA = 0x80                # frame field of a record that names a threshold frame
+
+
+@dataclasses.dataclass
+class ThresholdFrame:
+    name: str
+    descriptor: str         # level, strongest or negative
+    format: int
+    seed: int
+    data_beats: int = 60
+
+
+THRESHOLD_FRAMES = [
+    ThresholdFrame("probe, format 25 at level 31", "level", 25, 60001),
+    ThresholdFrame("strongest descriptor, format 13 at +31 and -32", "strongest", 13, 60002),
+    ThresholdFrame("every correlation at -64", "negative", 0, 60003),
+]
+
+# Thresholds played on each frame: a case number, or EXTRA plus the index
+# of a threshold frame. Case 2's correlation has bit 6 set and case 14's
+# has it clear, and neither is a multiple of 128.
+THRESHOLD_PLAN = [
+    (14, (541, 542, 543)),
+    (2, (502, 503)),
+    (19, (383,)),
+    (16, (0, 1)),
+    (EXTRA | 2, (0,)),
+    (EXTRA | 1, (2016, 2017, 2048, 4095)),
+    (EXTRA | 0, (0, 384, 1984, 1985)),
+]
+
+
+def threshold_frame_beats(frame):
+    rng = np.random.RandomState(frame.seed)
+    if frame.descriptor == "level":
+        descriptor = 31 * signs(frame.format)
+    elif frame.descriptor == "strongest":
+        descriptor = np.where(signs(frame.format) > 0, 31, -32)
+    else:
+        # The codewords are orthogonal, so minus their sum correlates to -64 with each
+        descriptor = -sum(signs(number) for number in range(1, len(km.CODEBOOK) + 1))
+    data = rng.randint(-32, 32, frame.data_beats * km.BEAT_VALUES)
+    return km.pack_beats(np.concatenate((descriptor, data)))
+
+
 # ONE CASE
 
 @dataclasses.dataclass
@@ -254,6 +303,54 @@ def describe(index, built):
     return text
 
 
+def threshold_record(frame, beats, threshold, result):
+    words = len(result.words()) if result.decoding else 0
+    record = (frame << 88) | (len(beats) << 72) | (words << 56) | (threshold << 44)
+    record |= result.best_format << 32
+    record |= (result.score & 0xFFFF) << 16
+    record |= result.used_format << 8
+    record |= OUTCOMES[result.outcome]
+    return record
+
+
+def word_lines(decoding):
+    lines = []
+    for limit in range(1, km.MAX_ITERATIONS + 1):
+        lines += [f"{word:08x}" for word in decoding.words(limit)]
+    return lines
+
+
+def write_thresholds(folder, cases, log=print):
+    for number, frame in enumerate(THRESHOLD_FRAMES):
+        write_lines(folder / f"threshold_frame_{number}_beats.memh",
+                    [f"{beat:013x}" for beat in threshold_frame_beats(frame)])
+    records = []
+    for frame, thresholds in THRESHOLD_PLAN:
+        if frame & EXTRA:
+            beats = threshold_frame_beats(THRESHOLD_FRAMES[frame & ~EXTRA])
+            override = None
+            name = f"threshold frame {frame & ~EXTRA}: {THRESHOLD_FRAMES[frame & ~EXTRA].name}"
+        else:
+            built = cases[frame]
+            beats, override = built.beats, built.case.override
+            name = f"case {frame}: {built.case.name}"
+        for threshold in thresholds:
+            results = km.run_stream(beats, km.MAX_ITERATIONS, override, threshold=threshold)
+            if len(results) != 1:
+                raise km.ModelError(f"{name}: stream gave {len(results)} frames")
+            result = results[0]
+            # Words of a case that the case files hold no words for
+            if result.decoding is not None and cases[frame].result.decoding is None:
+                write_lines(folder / f"threshold_case_{frame:02d}_words.memh",
+                            word_lines(result.decoding))
+            text = (f"{name}; S[{result.best_format}] = {result.score}; "
+                    f"threshold {threshold}; {result.outcome}")
+            records.append(f"{threshold_record(frame, beats, threshold, result):024x}  // {text}")
+            log(text)
+    records.append(f"{0:024x}  // end of list")
+    write_lines(folder / "threshold.memh", records)
+
+
 def write_lines(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
@@ -261,20 +358,20 @@ def write_lines(path, lines):
 def write_cases(folder, log=print):
     folder.mkdir(parents=True, exist_ok=True)
     records = []
+    cases = []
     for index, case in enumerate(case_list()):
         built = build(index, case)
+        cases.append(built)
         write_lines(folder / f"case_{index:02d}_beats.memh",
                     [f"{beat:013x}" for beat in built.beats])
         if built.result.decoding is not None:
-            lines = []
-            for limit in range(1, km.MAX_ITERATIONS + 1):
-                lines += [f"{word:08x}" for word in built.result.decoding.words(limit)]
-            write_lines(folder / f"case_{index:02d}_words.memh", lines)
+            write_lines(folder / f"case_{index:02d}_words.memh", word_lines(built.result.decoding))
         text = describe(index, built)
         records.append(f"{index_record(index, built):024x}  // {text}")
         log(text)
     records.append(f"{0:024x}  // end of list")
     write_lines(folder / "index.memh", records)
+    write_thresholds(folder, cases, log)
 
 
 def check_cases(folder):

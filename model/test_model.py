@@ -371,6 +371,42 @@ def test_corrupt_descriptor():
     assert [result.outcome for result in results] == ["descriptor_error"]
 
 
+def test_descriptor_threshold():
+    level = 1 - 2 * km.descriptor_bits(9).astype(np.int64)
+    values = 7 * level
+    values[3] -= 3 * level[3]
+    score = km.descriptor_decision(values)[2]
+    assert score == 445
+    assert km.descriptor_decision(values, score)[0] == 9
+    assert km.descriptor_decision(values, score + 1)[0] == 0
+    assert km.descriptor_decision(values) == km.descriptor_decision(values, 384)
+
+    # 0 takes a correlation of 0 and refuses a negative one
+    assert km.descriptor_decision(np.zeros(64, dtype=np.int64), 0)[0] == 1
+    negative = -sum(1 - 2 * km.descriptor_bits(number).astype(np.int64) for number in range(1, 28))
+    assert km.descriptor_decision(negative, 0)[1:] == (1, -64)
+    assert km.descriptor_decision(negative, 0)[0] == 0
+
+    # The strongest descriptor correlates to 2,016, under 2,048
+    strongest = np.where(level > 0, 31, -32)
+    assert km.descriptor_decision(strongest, 2016)[1:] == (9, 2016)
+    assert km.descriptor_decision(strongest, 2048)[0] == 0
+
+    # Bits 31:12 of a write saturate the field
+    assert km.threshold_written(384) == 384
+    assert km.threshold_written(0xFFF) == 4095
+    assert km.threshold_written(0x1000) == 4095
+    assert km.threshold_written(0x1_0180) == 4095
+    assert km.threshold_written(0x8000_0000) == 4095
+
+    # A corrupt descriptor is dropped whatever the data, unless overridden
+    fmt = km.FORMATS[1]
+    _, data = random_frame(fmt, HIGH_EBN0, 500)
+    frame = km.pack_beats(np.concatenate((values, data)))
+    assert km.run_stream(frame, limit=1, threshold=score + 1)[0].outcome == "descriptor_error"
+    assert km.run_stream(frame, limit=1, threshold=4095, override=13)[0].outcome == "dropped"
+
+
 def test_frame_handling():
     fmt = km.FORMATS[1]
     info, values = random_frame(fmt, HIGH_EBN0, 400)
@@ -444,6 +480,7 @@ CHECKS = [
     test_beats_and_words,
     test_descriptor_decision,
     test_corrupt_descriptor,
+    test_descriptor_threshold,
     test_frame_handling,
     test_round_trip_high_snr,
     test_errors_fall_with_iterations,
