@@ -85,6 +85,20 @@ eco-bench: eco-source
 eco-function: eco-source
 	$(SIGNOFF) run $(THRESHOLD_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco-function
 
+# The ECO's check reads its routed DEF. A copy with one signal wire moved to
+# met5 must fail the layer rule.
+ECO_BAD_DEF = $(BUILD_DIR)/ci/eco_met5_wire.def
+
+.PHONY: eco-check-floorplan-bad
+eco-check-floorplan-bad: eco-layout
+	mkdir -p $(dir $(ECO_BAD_DEF))
+	perl -pe 'if (!$$done && s/^(\s+NEW )met2( \( \d+ \d+ \) \()/$${1}met5$$2/) { $$done = 1 }' \
+	  $(THRESHOLD_RESULTS)/6_final.def > $(ECO_BAD_DEF)
+	! python3 flow/check_floorplan.py --config flow/config.mk $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
+	  --start $(FLOORPLAN_DEF) --placed $(ECO_BAD_DEF) --chains $(THRESHOLD_REPORTS)/scan_chains.rpt > $(ECO_BAD_DEF).log 2>&1
+	grep "FAIL signal_layers: pins on \[\], wires on \['met5'\]" $(ECO_BAD_DEF).log
+	@echo "eco-check-floorplan-bad: the check failed on its bad input, as it must"
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash tests/ci.sh

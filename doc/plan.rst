@@ -850,3 +850,39 @@ and a skew of at most 0.6 ns at the slow corner, and the port registers must
 sit within 2% of the period of the mean arrival, because the port budgets
 count from it. The tree, its check and the routed figures are in
 ``floorplan.rst``.
+
+Releases
+--------
+
+Release 1.1 is frozen: its RTL, constraints, configuration and scripts stay as
+they are, and ``make`` rebuilds its routed database from them. Release 1.2 is
+release 1.1 with one functional change, the descriptor decision's
+programmable acceptance bound (``DESC_THRESHOLD``, see "Frame handling" and
+``interface.rst``), made as an ECO on release 1.1's routed database.
+
+- The RTL and testbench changes stand as patches in ``eco/``. ``make
+  eco-source`` applies them to a copy of ``rtl/`` and ``tb/`` under
+  ``build/eco/src``, and that copy is synthesized for sky130 and IHP. The
+  patched synthesis serves the equivalence proof, the IHP reference and as a
+  guide, and is not laid out.
+- In the RTL the register is ``u_regs.ctrl_desc_threshold`` on the register
+  file's gated clock, reset to 384. The configuration copy
+  ``u_regs.u_cfg_cross`` widens from 10 to 22 bits (``held`` and
+  ``dst_data`` bits 21:10), and its decoder-side reset value holds 384 in
+  those bits. The descriptor compares ``best_score`` with the copied field as
+  a signed 13-bit value.
+- ``flow/threshold_eco.tcl`` makes the change on the routed database, written
+  against release 1.1's nets, found from register names and ports: 12 bus
+  registers with their write enable, saturation and hold multiplexers, a
+  read term ORed in at the D pin of each ``hrdata[11:0]`` register, 12
+  ``held`` and 12 ``dst_data`` registers on the copy's own enables, and the
+  compare, which replaces the three cells of the constant compare with 384.
+  Every start cell keeps its place.
+- New registers are scan registers on the clock net of their counterparts
+  (the register file's gated clock, ``hclk`` and the free ``dec_clk`` tree),
+  with reset and scan enable from their own domain's trees. The bus
+  registers join the ``hclk`` chain and the decoder copy joins one
+  ``dec_clk`` chain.
+- The ECO has its own sign-off configuration, ``signoff/kanab_fec_eco.toml``,
+  with the same limits, a ``[frozen]`` table and targets of its own. The
+  run record is ``runs/12_release_1_2_eco.rst``.

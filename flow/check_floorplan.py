@@ -127,7 +127,9 @@ def read_def(path):
             continue
         nets[match[1].replace("\\", "")] = {
             "pins": [(owner.replace("\\", ""), pin) for owner, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])],
-            "layers": set(re.findall(r"(?:ROUTED|NEW) (\S+)", entry)),
+            # A wire has two points; a single point with a via name only
+            # places a via, as at every cell pin on li1 in a routed DEF.
+            "layers": set(re.findall(r"(?:ROUTED|NEW) (\S+)[^(\n]*\( [^)]*\) \(", entry)),
         }
     return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages, "nets": nets}
 

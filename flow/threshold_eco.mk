@@ -10,3 +10,8 @@ THRESHOLD_ROUTED_SLEW = 0.38
 # 0.43 ns keeps the 15% allowance for the sign-off extraction within the
 # constraints' 0.5 ns.
 THRESHOLD_SLEW_LIMIT = 0.43
+
+# New clock drivers are held tighter, since sign-off bounds clock slew at
+# 150 ps at the typical corner; 0.22 ns at ss came to about 130 ps at tt on
+# release 1.1's tree.
+THRESHOLD_CLOCK_ROUTED_SLEW = 0.22

@@ -172,6 +172,9 @@ proc add_cell { master name near } {
   if {$lib_master eq "NULL"} {
     error "ECO: no master $master"
   }
+  if {[$::block findNet $name] ne "NULL"} {
+    error "ECO: cell $name would share its name with a net"
+  }
   set inst [odb::dbInst_create $::block $lib_master $name]
   if {$inst eq "NULL"} {
     error "ECO: cell $name exists already"
@@ -182,7 +185,12 @@ proc add_cell { master name near } {
   return $inst
 }
 
+# Cell and net names stay apart, since a netlist reader takes a cell and a
+# wire of one name for a clash.
 proc add_net { name } {
+  if {[$::block findInst $name] ne "NULL"} {
+    error "ECO: net $name would share its name with a cell"
+  }
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} {
     error "ECO: net $name exists already"
@@ -211,7 +219,7 @@ proc attach { inst pin net } {
 # A gate with its inputs in pin order and a new output net.
 proc gate { master name near inputs } {
   set inst [add_cell $master $name $near]
-  set output [add_net $name]
+  set output [add_net ${name}_net]
   set pins [lmap mterm [[$inst getMaster] getMTerms] {
     expr {[$mterm getSigType] in {SIGNAL CLOCK} ? [$mterm getName] : [continue]}
   }]
@@ -236,7 +244,7 @@ proc gate { master name near inputs } {
 
 proc mux { name near select when_low when_high } {
   set inst [add_cell sky130_fd_sc_hd__mux2_1 $name $near]
-  set output [add_net $name]
+  set output [add_net ${name}_net]
   attach $inst A0 $when_low
   attach $inst A1 $when_high
   attach $inst S $select
@@ -257,35 +265,106 @@ proc scan_register { name kind master near counterpart data } {
 }
 
 # Reset and scan enable reach a group of twelve through a buffer of the
-# group's own at their centre, fed from the nearest leaf of their tree, so
-# that release 1.1's leaves keep their loads. The decoder copy takes its
-# clock straight from the nearest dec_clk leaf, as its counterpart does. The
-# bus registers, which free sites put up to a few hundred microns from their
-# leaves, take it through a clock buffer of the group's own on the nearest
-# leaf of their counterpart's clock net.
-proc attach_trees { group name clock_buffer } {
-  set counterpart [dict get $::tree_pins [lindex $group 0]]
-  set point [centre $group]
-  set leaf [nearest_leaf [tree_leaves [pin_net $counterpart CLK] {CLK}] $point]
-  if {$clock_buffer} {
-    set buffer [add_cell sky130_fd_sc_hd__clkbuf_8 eco_threshold_${name}_clock $group]
-    place_near $buffer
-    attach $buffer A $leaf
-    set leaf [add_net eco_threshold_${name}_clock]
-    $leaf setSigType CLOCK
-    attach $buffer X $leaf
-    foreach inst $group {
-      attach $inst CLK $leaf
-    }
-  } else {
-    foreach inst $group {
-      attach $inst CLK [nearest_leaf [tree_leaves [pin_net [dict get $::tree_pins $inst] CLK] {CLK}] [location $inst]]
+# group's own beside the nearest leaf driver of their tree, so that release
+# 1.1's leaves keep short wires; the repair then buffers the new net.
+#
+# Clocks come from the clock net of the counterpart. The decoder copy's
+# registers sit within 200 um of free dec_clk leaves and take the nearest
+# leaf that has fewer than four new sinks, so that no leaf's slew grows much.
+# The bus registers, which free sites put up to a few hundred microns from
+# their leaves, get a branch of their own: a trunk cell of the leaf's kind
+# beside the nearest leaf, fed from that leaf's own input so that the branch
+# has the leaf's depth, drives a clock buffer at the centre of each cluster
+# of up to two registers within 120 um of each other.
+proc output_pin { inst } {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getMTerm] getName]
     }
   }
-  set scan_buffer [add_cell sky130_fd_sc_hd__buf_4 eco_threshold_${name}_scan_enable $group]
+  error "ECO: [$inst getName] has no output"
+}
+
+set cluster_reach [expr {120 * $microns}]
+proc clusters { group size } {
+  set left $group
+  set result {}
+  while {[llength $left] > 0} {
+    lassign [centre $left] centre_x centre_y
+    set seed [lindex [lsort -integer -decreasing -index 1 [lmap inst $left {
+      lassign [location $inst] x y
+      list $inst [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    }]] 0 0]
+    lassign [location $seed] seed_x seed_y
+    set cluster {}
+    set rest {}
+    foreach entry [lsort -integer -index 1 [lmap inst $left {
+      lassign [location $inst] x y
+      list $inst [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+    }]] {
+      lassign $entry inst distance
+      if {[llength $cluster] < $size && $distance <= $::cluster_reach} {
+        lappend cluster $inst
+      } else {
+        lappend rest $inst
+      }
+    }
+    lappend result $cluster
+    set left $rest
+  }
+  return $result
+}
+
+proc attach_trees { group name clock_branch } {
+  set counterpart [dict get $::tree_pins [lindex $group 0]]
+  set point [centre $group]
+  set leaves [tree_leaves [pin_net $counterpart CLK] {CLK}]
+  if {$clock_branch} {
+    set leaf_driver [[driver_of [nearest_leaf $leaves $point]] getInst]
+    set feed [lindex [lmap iterm [$leaf_driver getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}] 0]
+    set trunk_master [expr {[is_inverter $leaf_driver] ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
+    set trunk [add_cell $trunk_master eco_threshold_${name}_clock_trunk [list $leaf_driver]]
+    place_near $trunk
+    attach $trunk A $feed
+    set trunk_net [add_net eco_threshold_${name}_clock_trunk_net]
+    $trunk_net setSigType CLOCK
+    attach $trunk [output_pin $trunk] $trunk_net
+    set index 0
+    foreach cluster [clusters $group 2] {
+      set buffer [add_cell sky130_fd_sc_hd__clkbuf_4 eco_threshold_${name}_clock_$index $cluster]
+      place_near $buffer
+      attach $buffer A $trunk_net
+      set net [add_net eco_threshold_${name}_clock_${index}_net]
+      $net setSigType CLOCK
+      attach $buffer X $net
+      foreach inst $cluster {
+        attach $inst CLK $net
+      }
+      incr index
+    }
+  } else {
+    set taken [dict create]
+    foreach inst $group {
+      lassign [location $inst] x y
+      set ordered [lsort -integer -index 1 [lmap net $leaves {
+        lassign [location [[driver_of $net] getInst]] leaf_x leaf_y
+        list $net [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      }]]
+      foreach entry $ordered {
+        set net [lindex $entry 0]
+        if {![dict exists $taken [$net getId]] || [dict get $taken [$net getId]] < 4} {
+          dict incr taken [$net getId]
+          attach $inst CLK $net
+          break
+        }
+      }
+    }
+  }
+  set scan_leaf [nearest_leaf $::scan_enable_leaves $point]
+  set scan_buffer [add_cell sky130_fd_sc_hd__buf_4 eco_threshold_${name}_scan_enable [list [[driver_of $scan_leaf] getInst]]]
   place_near $scan_buffer
-  attach $scan_buffer A [nearest_leaf $::scan_enable_leaves $point]
-  set scan_net [add_net eco_threshold_${name}_scan_enable]
+  attach $scan_buffer A $scan_leaf
+  set scan_net [add_net eco_threshold_${name}_scan_enable_net]
   attach $scan_buffer X $scan_net
   foreach inst $group {
     attach $inst SCE $scan_net
@@ -294,10 +373,11 @@ proc attach_trees { group name clock_buffer } {
   if {[$counterpart findITerm $reset_pin] eq "NULL"} {
     return
   }
-  set reset_buffer [add_cell sky130_fd_sc_hd__buf_4 eco_threshold_${name}_reset $group]
+  set reset_leaf [nearest_leaf [tree_leaves [pin_net $counterpart $reset_pin] {RESET_B SET_B}] $point]
+  set reset_buffer [add_cell sky130_fd_sc_hd__buf_4 eco_threshold_${name}_reset [list [[driver_of $reset_leaf] getInst]]]
   place_near $reset_buffer
-  attach $reset_buffer A [nearest_leaf [tree_leaves [pin_net $counterpart $reset_pin] {RESET_B SET_B}] $point]
-  set reset_net [add_net eco_threshold_${name}_reset]
+  attach $reset_buffer A $reset_leaf
+  set reset_net [add_net eco_threshold_${name}_reset_net]
   attach $reset_buffer X $reset_net
   foreach inst $group {
     foreach pin {RESET_B SET_B} {
@@ -310,8 +390,25 @@ proc attach_trees { group name clock_buffer } {
 
 set scan_enable_leaves [tree_leaves [[$block findBTerm scan_en] getNet] {SCE}]
 
+# Port nets, after the input buffer that the flow put on a read port, or a
+# new one beside a port that release 1.1 left unread, since sign-off wants a
+# buffer between every port and its logic.
 proc port_net { name } {
-  return [[$::block findBTerm $name] getNet]
+  set port [$::block findBTerm $name]
+  set net [$port getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]] && ![is_inverter [[lindex $loads 0] getInst]]} {
+    return [pin_net [[lindex $loads 0] getInst] X]
+  }
+  if {[llength $loads] > 0} {
+    error "ECO: port $name has loads other than one input buffer"
+  }
+  regsub -all {[^A-Za-z0-9]+} $name _ stem
+  set buffer [add_cell sky130_fd_sc_hd__buf_2 eco_threshold_input_[string trim $stem _] [list $port]]
+  attach $buffer A $net
+  set output [add_net eco_threshold_input_[string trim $stem _]_net]
+  attach $buffer X $output
+  return $output
 }
 
 proc output_slew { inst } {
@@ -832,7 +929,7 @@ proc add_repeaters { net name } {
     lappend ::new_cells $repeater
     dict set ::new_cell_ids [$repeater getId] 1
     set ::worst_distance [expr {max($::worst_distance, [place_at_target $repeater $x $y])}]
-    set output [add_net ${name}_$step]
+    set output [add_net ${name}_${step}_net]
     attach $repeater A $input
     attach $repeater X $output
     set input $output
@@ -897,15 +994,15 @@ proc chain_step { net } {
 
 proc join_chain { group name } {
   set first [lindex $group 0]
-  set clock [pin_net $first CLK]
-  set clock_driver [[driver_of $clock] getInst]
-  if {[dict exists $::new_cell_ids [$clock_driver getId]]} {
-    set clock [pin_net $clock_driver A]
-  }
+  set clock [pin_net [dict get $::tree_pins $first] CLK]
   set best ""
   set best_distance 0
   lassign [location $first] x y
-  foreach iterm [$clock getITerms] {
+  set sinks {}
+  foreach leaf [tree_leaves $clock {CLK}] {
+    lappend sinks {*}[$leaf getITerms]
+  }
+  foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || $inst in $group || [$inst findITerm SCD] eq "NULL"} {
       continue
@@ -923,15 +1020,29 @@ proc join_chain { group name } {
     }
   }
   if {$best eq ""} {
-    error "ECO: no chained register on [$clock getName] for [$first getName]"
+    error "ECO: no chained register on the tree of [$clock getName] for [$first getName]"
   }
   # A buffer beside the chosen register takes the chain to the group, so
   # that the register keeps a short scan wire.
+  # The group is chained in nearest-neighbour order from the chosen register.
+  set ordered {}
+  set left $group
+  lassign [location $best] x y
+  while {[llength $left] > 0} {
+    set next [lindex [lsort -integer -index 1 [lmap inst $left {
+      lassign [location $inst] other_x other_y
+      list $inst [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    }]] 0 0]
+    lappend ordered $next
+    set left [lsearch -all -inline -not -exact $left $next]
+    lassign [location $next] x y
+  }
+  set group $ordered
   set successor [chain_successor $best]
   set scan_buffer [add_cell sky130_fd_sc_hd__buf_2 eco_threshold_${name}_scan_in [list $best]]
   place_near $scan_buffer
   attach $scan_buffer A [$successor getNet]
-  set scan_net [add_net eco_threshold_${name}_scan_in]
+  set scan_net [add_net eco_threshold_${name}_scan_in_net]
   attach $scan_buffer X $scan_net
   foreach inst $group {
     attach $inst SCD $scan_net
@@ -1156,6 +1267,7 @@ proc larger_master { master } {
 }
 
 set routed_bound $::env(ECO_ROUTED_SLEW)
+set clock_routed_bound $::env(ECO_CLOCK_ROUTED_SLEW)
 for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $report_dir/threshold_eco.spef
@@ -1163,7 +1275,13 @@ for {set round 1} {$round <= 3} {incr round} {
   set slow {}
   foreach inst $new_cells {
     set slew [output_slew $inst]
-    if {$slew > $routed_bound} {
+    set bound $routed_bound
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set bound $clock_routed_bound
+      }
+    }
+    if {$slew > $bound} {
       set larger [larger_master [[$inst getMaster] getName]]
       if {$larger eq ""} {
         puts "ECO: [$inst getName] [[$inst getMaster] getName] is the largest at [format %.3f $slew] ns"
@@ -1179,12 +1297,37 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   set nets [dict create]
   foreach {inst larger slew} $slow {
-    puts "ECO: [$inst getName] [[$inst getMaster] getName] -> $larger ([format %.3f $slew] ns)"
     lassign [location $inst] x y
-    release_sites $inst
-    $inst swapMaster [[ord::get_db] findMaster $larger]
-    place_at_target $inst $x $y
-    foreach iterm [$inst getITerms] {
+    if {[is_buffer $inst]} {
+      # A buffer takes the next size, at the free sites nearest to its place.
+      puts "ECO: [$inst getName] [[$inst getMaster] getName] -> $larger ([format %.3f $slew] ns)"
+      release_sites $inst
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      place_at_target $inst $x $y
+      set changed $inst
+    } else {
+      # Any other cell, a register above all, keeps its size and place, and
+      # a buffer beside it takes its loads.
+      set pin [output_pin $inst]
+      set net [pin_net $inst $pin]
+      set master [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__buf_4"}]
+      set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] [$inst getName]_load_$round]
+      lappend new_cells $buffer
+      dict set new_cell_ids [$buffer getId] 1
+      place_at_target $buffer $x $y
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set output [add_net [$inst getName]_load_${round}_net]
+      $output setSigType [$net getSigType]
+      attach $buffer A $net
+      attach $buffer X $output
+      foreach iterm $loads {
+        attach [$iterm getInst] [[$iterm getMTerm] getName] $output
+      }
+      puts "ECO: [$inst getName] ([format %.3f $slew] ns) drives buffer [$buffer getName]"
+      set changed $buffer
+      dict set nets [$net getId] $net
+    }
+    foreach iterm [$changed getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set nets [$net getId] $net
