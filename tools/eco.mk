@@ -21,12 +21,13 @@ eco-synth-ihp: $(THRESHOLD_SRC)/design.json
 # the slew stage follows, and the flow's finish and GDS steps then run as the
 # flow variant eco. The stage runs again only when the content of its start
 # database or of a script changes.
+include $(KANAB_ROOT)/flow/threshold_eco.mk
 THRESHOLD_VARIANT = eco
 THRESHOLD_RESULTS = $(FLOW_WORK)/results/sky130hd/kanab_fec/$(THRESHOLD_VARIANT)
 THRESHOLD_REPORTS = $(FLOW_WORK)/reports/sky130hd/kanab_fec/$(THRESHOLD_VARIANT)
 THRESHOLD_LOGS = $(FLOW_WORK)/logs/sky130hd/kanab_fec/$(THRESHOLD_VARIANT)
 THRESHOLD_STAMP = $(THRESHOLD_RESULTS)/eco_layout.sha256
-THRESHOLD_SCRIPTS = $(KANAB_ROOT)/flow/threshold_eco.tcl $(KANAB_ROOT)/flow/eco.tcl $(KANAB_ROOT)/flow/eco.mk $(KANAB_ROOT)/tools/eco.mk
+THRESHOLD_SCRIPTS = $(KANAB_ROOT)/flow/threshold_eco.tcl $(KANAB_ROOT)/flow/threshold_eco.mk $(KANAB_ROOT)/flow/eco.tcl $(KANAB_ROOT)/flow/eco.mk $(KANAB_ROOT)/tools/eco.mk
 THRESHOLD_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(KANAB_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) BUILD_DIR=$(BUILD_DIR) \
 	FLOW_VARIANT=$(THRESHOLD_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES)
@@ -34,7 +35,7 @@ THRESHOLD_LAYOUT_ENV = ECO_LIBS="$(SKY130_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v
 	ECO_FAST_LIBS="$(SKY130_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
 	ECO_SDC=$(FLOW_RESULTS)/6_final.sdc RC_FILE=$(SKY130_PLATFORM)/setRC.tcl \
 	RCX_RULES=$(SKY130_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(ECO_FILL_CELLS)" \
-	ECO_REPORT_DIR=$(THRESHOLD_REPORTS) NUM_CORES=$(NUM_CORES)
+	ECO_REPORT_DIR=$(THRESHOLD_REPORTS) ECO_ROUTED_SLEW=$(THRESHOLD_ROUTED_SLEW) ECO_CLOCK_ROUTED_SLEW=$(THRESHOLD_CLOCK_ROUTED_SLEW) NUM_CORES=$(NUM_CORES)
 
 .PHONY: eco-layout
 eco-layout: finish
@@ -48,7 +49,7 @@ eco-layout: finish
 	    $(LAYPNR) -exit $(KANAB_ROOT)/flow/threshold_eco.tcl > $(THRESHOLD_LOGS)/5_5_threshold.log 2>&1 || \
 	    { grep "^ECO\|ERROR\|Error" $(THRESHOLD_LOGS)/5_5_threshold.log | tail -20; exit 1; }; \
 	  $(THRESHOLD_LAYOUT_ENV) ECO_INPUT_DB=$(THRESHOLD_RESULTS)/5_5_threshold.odb ECO_OUTPUT_DB=$(THRESHOLD_RESULTS)/5_6_slew.odb \
-	    ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_ROUNDS=$(ECO_ROUNDS) ECO_BUFFER=$(ECO_BUFFER) \
+	    ECO_SLEW_LIMIT=$(THRESHOLD_SLEW_LIMIT) ECO_ROUNDS=$(ECO_ROUNDS) ECO_BUFFER=$(ECO_BUFFER) \
 	    ECO_CLOCK_INVERTER=$(ECO_CLOCK_INVERTER) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) \
 	    $(LAYPNR) -exit $(KANAB_ROOT)/flow/eco.tcl > $(THRESHOLD_LOGS)/5_6_slew.log 2>&1 || \
 	    { grep "^ECO\|ERROR\|Error" $(THRESHOLD_LOGS)/5_6_slew.log | tail -20; exit 1; }; \
@@ -67,7 +68,7 @@ eco-layout: finish
 eco-frozen: eco-layout
 	python3 $(KANAB_ROOT)/flow/frozen_except.py --start $(FLOW_RESULTS)/6_final.def --final $(THRESHOLD_RESULTS)/6_final.def \
 	  --cells $(THRESHOLD_REPORTS)/threshold_eco_cells.rpt \
-	  --start-config build/kanab_fec/flow/results/sky130hd/kanab_fec/base/6_final.odb \
+	  --start-config build/kanab_fec/flow/results/sky130hd/kanab_fec/base/6_final.def \
 	  -o $(KANAB_ROOT)/signoff/kanab_fec_eco_frozen.toml
 
 # ECO OWN CHECKS
@@ -139,3 +140,15 @@ eco-equivalence: eco-source
 
 eco-equivalence-bad-output: eco-source
 	$(THRESHOLD_EQ) equivalence-bad-output
+
+# ECO VIEWS
+# The hand-off views and their read-back checks, built from the ECO's layout
+# by the release's own rules into a folder of their own.
+THRESHOLD_VIEWS = $(THRESHOLD_SUBMAKE) SIGNOFF=$(SIGNOFF) FLOW_RESULTS=$(THRESHOLD_RESULTS) \
+	VIEWS_DIR=$(THRESHOLD_WORK)/views VIEWS_SIGNOFF=$(BUILD_DIR)/signoff/eco-views VIEW_CONFIG=$(THRESHOLD_CONFIG) \
+	SYNTH_NETLIST=$(THRESHOLD_SYNTH_NETLIST) IHP_NETLIST=$(THRESHOLD_IHP_NETLIST) IHP_SYNTH_DIR=$(THRESHOLD_WORK)/synth-ihp
+
+.PHONY: eco-views
+eco-views: eco-layout eco-synth eco-synth-ihp eco-source
+	$(THRESHOLD_VIEWS) $(subst $(VIEWS_DIR),$(THRESHOLD_WORK)/views,$(VIEW_FILES))
+	$(THRESHOLD_VIEWS) views-check

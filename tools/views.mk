@@ -9,6 +9,7 @@ VIEWS_SIGNOFF = $(BUILD_DIR)/signoff/views
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES = func shift
 VIEW_DB = $(FLOW_RESULTS)/6_final.odb
+VIEW_CONFIG ?= signoff/kanab_fec.toml
 view_libs = $(SKY130_CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB)
 
 VIEW_FILES = $(VIEWS_DIR)/kanab_fec.gds $(VIEWS_DIR)/kanab_fec.lef $(VIEWS_DIR)/kanab_fec.v \
@@ -21,7 +22,7 @@ VIEW_FILES = $(VIEWS_DIR)/kanab_fec.gds $(VIEWS_DIR)/kanab_fec.lef $(VIEWS_DIR)/
 # need, so only their absence stops the build.
 $(VIEWS_SIGNOFF)/report.json: $(FLOW_RESULTS)/6_final.def $(SYNTH_NETLIST)
 	mkdir -p $(dir $(VIEWS_SIGNOFF))
-	cd $(KANAB_ROOT) && $(SIGNOFF) run signoff/kanab_fec.toml --only slack --out $(VIEWS_SIGNOFF) \
+	cd $(KANAB_ROOT) && $(SIGNOFF) run $(VIEW_CONFIG) --only slack --out $(VIEWS_SIGNOFF) \
 	  > $(VIEWS_SIGNOFF).log 2>&1; grep -h "^PASS\|^FAIL\|SIGNOFF" $(VIEWS_SIGNOFF).log
 	test -s $@ $(foreach corner,$(VIEW_CORNERS),&& test -s $(VIEWS_SIGNOFF)/parasitics/$(corner).spef)
 
