@@ -120,19 +120,32 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
 # ECO TARGETS
-# The planned size of the ECO is derived in runs/12_release_1_2_eco.rst.
+# The planned size of the ECO is derived in runs/12_release_1_2_eco.rst: 196
+# cells of new function, clocking, reset, scan and input buffering, 68
+# repeaters on the runs from the bus registers to the decoder, and 94
+# buffers of the design repair on new nets, 358 in all (antenna diodes are not
+# counted). The bounds leave room for a rerun that places the new cells
+# differently, and none for a change of a start cell.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "cells_added"
-max = 220
+max = 420
 
 [[goal]]
 figure = "cells_removed"
 max = 3
 
+# The ECO routes 444 nets again (its own count: the new cells' nets and the
+# start nets that gain or lose a pin); detailed routing also reroutes the
+# neighbours it rips up in their routing cells, 997 nets in all in the run of
+# record. A full reroute would change over 100,000 nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 340
+max = 1200
