@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--cells", required=True, help="the ECO stage's cell report")
     parser.add_argument("--start-config", required=True, help="start database as the configuration names it")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--added", help="also write the names of the added cells other than fill, one a line")
     arguments = parser.parse_args()
 
     start = components(arguments.start)
@@ -75,6 +76,8 @@ def main():
     lines.append("]")
     Path(arguments.output).write_text("\n".join(lines) + "\n")
     added = [name for name in final if name not in start]
+    if arguments.added:
+        Path(arguments.added).write_text("".join(f"{name}\n" for name in added if not FILLER.match(final[name][0])))
     print(f"frozen_except: {len(logic)} removed cells listed; {len(added) - len([n for n in added if FILLER.match(final[n][0])])} "
           f"cells added, {len(fillers)} fillers taken out and {len([n for n in added if FILLER.match(final[n][0])])} put in")
 
