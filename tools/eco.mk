@@ -152,3 +152,26 @@ THRESHOLD_VIEWS = $(THRESHOLD_SUBMAKE) SIGNOFF=$(SIGNOFF) FLOW_RESULTS=$(THRESHO
 eco-views: eco-layout eco-synth eco-synth-ihp eco-source
 	$(THRESHOLD_VIEWS) $(subst $(VIEWS_DIR),$(THRESHOLD_WORK)/views,$(VIEW_FILES))
 	$(THRESHOLD_VIEWS) views-check
+
+# ECO PICTURE
+# The ECO's routed layout without signal wires, framed on its die, with every
+# added cell other than fill marked white and the removed cells black; the
+# list of added cells comes from the two final DEFs.
+PYTHON_EXE ?= python3
+THRESHOLD_ADDED = $(THRESHOLD_REPORTS)/added_cells.txt
+THRESHOLD_REMOVED = $$(awk '$$1 == "removed" { printf "%s ", $$2 }' $(THRESHOLD_REPORTS)/threshold_eco_cells.rpt)
+die_area_um = $$(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { print $$3 / units, $$4 / units, $$7 / units, $$8 / units; exit }' $(1))
+
+.PHONY: eco-picture
+eco-picture: eco-layout
+	python3 $(KANAB_ROOT)/flow/frozen_except.py --start $(FLOW_RESULTS)/6_final.def --final $(THRESHOLD_RESULTS)/6_final.def \
+	  --cells $(THRESHOLD_REPORTS)/threshold_eco_cells.rpt \
+	  --start-config build/kanab_fec/flow/results/sky130hd/kanab_fec/base/6_final.def \
+	  -o $(THRESHOLD_REPORTS)/frozen_check.toml --added $(THRESHOLD_ADDED)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(THRESHOLD_RESULTS)/6_final.def \
+	IMAGE_FILE=$(THRESHOLD_REPORTS)/6_final_unmarked.png IMAGE_AREA="$(call die_area_um,$(THRESHOLD_RESULTS)/6_final.def)" \
+	IMAGE_OPTIONS="Nets/Signal Nets/Clock" $(OPENROAD) -no_init -exit $(KANAB_ROOT)/flow/picture.tcl \
+	  > $(THRESHOLD_REPORTS)/6_final_eco_picture.log 2>&1 || { tail -5 $(THRESHOLD_REPORTS)/6_final_eco_picture.log; exit 1; }
+	$(PYTHON_EXE) $(KANAB_ROOT)/flow/eco_picture.py --picture $(THRESHOLD_REPORTS)/6_final_unmarked.png \
+	  --final $(THRESHOLD_RESULTS)/6_final.def --added $(THRESHOLD_ADDED) \
+	  --start $(FLOW_RESULTS)/6_final.def --removed $(THRESHOLD_REMOVED) -o $(THRESHOLD_REPORTS)/6_final_eco.png
