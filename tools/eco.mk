@@ -87,12 +87,12 @@ eco-own-checks: eco-layout
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; exit $$status
 
-eco-clock-check:
+eco-clock-check: eco-layout
 	$(CLOCK_CHECK_ENV) SDC_FILE=$(THRESHOLD_RESULTS)/6_final.sdc DB_FILE=$(THRESHOLD_RESULTS)/6_final.odb SPEF_FILE=$(THRESHOLD_RESULTS)/6_final.spef \
 	$(LAYPNR) -exit $(KANAB_ROOT)/flow/clock_report.tcl > $(THRESHOLD_REPORTS)/clock_check.log 2>&1; \
 	status=$$?; grep -v '^\[INFO' $(THRESHOLD_REPORTS)/clock_check.log | grep -A20 '^clock tree'; exit $$status
 
-eco-check-floorplan:
+eco-check-floorplan: eco-layout place-def
 	python3 $(KANAB_ROOT)/flow/check_floorplan.py --config $(KANAB_ROOT)/flow/config.mk \
 	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --start $(FLOORPLAN_DEF) --placed $(THRESHOLD_RESULTS)/6_final.def \
 	  --chains $(THRESHOLD_CHAIN_REPORT)
@@ -100,13 +100,13 @@ eco-check-floorplan:
 $(THRESHOLD_SCAN_DIR)/6_final.v: $(THRESHOLD_RESULTS)/6_final.odb $(KANAB_ROOT)/tools/scan_shift.tcl
 	$(THRESHOLD_SUBMAKE) FLOW_RESULTS=$(THRESHOLD_RESULTS) SCAN_DIR=$(THRESHOLD_SCAN_DIR) $@
 
-eco-scan-shift: $(THRESHOLD_SCAN_DIR)/6_final.v
+eco-scan-shift: eco-layout $(THRESHOLD_SCAN_DIR)/6_final.v
 	test -s $(THRESHOLD_CHAIN_REPORT) || { echo "no chain report $(THRESHOLD_CHAIN_REPORT)"; exit 1; }
 	cd $(THRESHOLD_SCAN_DIR) && $(NETLIST_SIM) 6_final.v $(KANAB_ROOT)/tools/scan_shift.sv --top scan_shift_tb \
 	  $(threshold_chain_lengths) > scan_shift.log 2>&1 || { grep -v warning scan_shift.log | tail -24; exit 1; }
 	grep -v warning $(THRESHOLD_SCAN_DIR)/scan_shift.log | sed -n '/^chain/,/^SCAN SHIFT/p'
 
-eco-reset-x: $(THRESHOLD_SCAN_DIR)/6_final.v eco-source
+eco-reset-x: eco-layout $(THRESHOLD_SCAN_DIR)/6_final.v eco-source
 	cd $(THRESHOLD_SCAN_DIR) && $(THRESHOLD_RTL_SIM) $(KANAB_ROOT)/tools/reset_x.sv --top reset_x_tb > reset_x_rtl.log 2>&1 || \
 	  { grep -v warning reset_x_rtl.log | tail -12; exit 1; }
 	grep -v warning $(THRESHOLD_SCAN_DIR)/reset_x_rtl.log | sed -n '/^domain/,/^RESET X/p'
@@ -123,7 +123,7 @@ THRESHOLD_PORT_RESULT = python3 $(KANAB_ROOT)/tools/port_result.py --root $(KANA
 	--ihp $(THRESHOLD_IHP_NETLIST) --ihp-liberty $(IHP_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	--ihp-sram-dir $(IHP_SRAM)/verilog --ihp-sram $(IHP_SRAM_MASTER)
 
-eco-port-result: eco-source eco-synth-ihp
+eco-port-result: eco-layout eco-source eco-synth-ihp
 	mkdir -p $(THRESHOLD_PORT_DIR)
 	$(THRESHOLD_PORT_RESULT) --simulate
 	$(THRESHOLD_PORT_RESULT) --compare > $(THRESHOLD_PORT_DIR)/port_result.log 2>&1; status=$$?; \
@@ -135,10 +135,10 @@ eco-port-result: eco-source eco-synth-ihp
 THRESHOLD_EQ = $(THRESHOLD_SUBMAKE) SKY130_RTL="$(THRESHOLD_SKY130_RTL)" EQ_DIR=$(THRESHOLD_WORK)/eqcheck EQ_NETLIST=$(THRESHOLD_RESULTS)/6_final.v
 
 .PHONY: eco-equivalence eco-equivalence-bad-output
-eco-equivalence: eco-source
+eco-equivalence: eco-layout eco-source
 	$(THRESHOLD_EQ) eqcheck
 
-eco-equivalence-bad-output: eco-source
+eco-equivalence-bad-output: eco-layout eco-source
 	$(THRESHOLD_EQ) equivalence-bad-output
 
 # ECO VIEWS
