@@ -90,7 +90,7 @@ eco-function: eco-source
 ECO_BAD_DEF = $(BUILD_DIR)/ci/eco_met5_wire.def
 
 .PHONY: eco-check-floorplan-bad
-eco-check-floorplan-bad: eco-layout
+eco-check-floorplan-bad: eco-layout place-def
 	mkdir -p $(dir $(ECO_BAD_DEF))
 	perl -pe 'if (!$$done && s/^(\s+NEW )met2( \( \d+ \d+ \) \()/$${1}met5$$2/) { $$done = 1 }' \
 	  $(THRESHOLD_RESULTS)/6_final.def > $(ECO_BAD_DEF)
@@ -98,6 +98,13 @@ eco-check-floorplan-bad: eco-layout
 	  --start $(FLOORPLAN_DEF) --placed $(ECO_BAD_DEF) --chains $(THRESHOLD_REPORTS)/scan_chains.rpt > $(ECO_BAD_DEF).log 2>&1
 	grep "FAIL signal_layers: pins on \[\], wires on \['met5'\]" $(ECO_BAD_DEF).log
 	@echo "eco-check-floorplan-bad: the check failed on its bad input, as it must"
+
+# ECO LAYOUT CHECKS
+# The ECO's frozen table and targets, with the bench and placement checks
+# that measure the locked goals' figures.
+.PHONY: eco-layout-checks
+eco-layout-checks: eco-layout eco-source
+	$(SIGNOFF) run $(THRESHOLD_CONFIG) --only lock,design,bench,placement,frozen,goals --out $(SIGNOFF_OUT)/eco-layout
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -81,6 +81,13 @@ step port_result make --no-print-directory port-result
 step floorplan make --no-print-directory check-floorplan
 step floorplan_bad_input make --no-print-directory check-floorplan-bad
 
+# RELEASE 1.2: THE ECO ON RELEASE 1.1'S ROUTED DATABASE
+step eco_layout make --no-print-directory eco-layout
+step eco_layout_checks signoff_step "$LOG_DIR/eco_layout_checks.out" make --no-print-directory eco-layout-checks
+step eco_clock_tree make --no-print-directory eco-clock-check
+step eco_floorplan make --no-print-directory eco-check-floorplan
+step eco_floorplan_bad_input make --no-print-directory eco-check-floorplan-bad
+
 [ "$open" -eq 0 ] || echo "$open open, listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
