@@ -272,10 +272,13 @@ proc scan_register { name kind master near counterpart data } {
 # registers sit within 200 um of free dec_clk leaves and take the nearest
 # leaf that has fewer than four new sinks, so that no leaf's slew grows much.
 # The bus registers, which free sites put up to a few hundred microns from
-# their leaves, get a branch of their own: a trunk cell of the leaf's kind
-# beside the nearest leaf, fed from that leaf's own input so that the branch
-# has the leaf's depth, drives a clock buffer at the centre of each cluster
-# of up to two registers within 120 um of each other.
+# their leaves, get a branch of their own. A trunk cell beside the nearest
+# leaf, of the cell that drives that leaf and fed from that driver's input,
+# drives a cell of the leaf's kind at the centre of each cluster of up to two
+# registers within 120 um of each other, so that the branch has the leaf's
+# depth and polarity. (A branch fed from the leaf's own input, as first
+# written, added a stage: the bus registers' clock came 0.5 ns after the
+# other port registers of hclk, runs/12.)
 proc output_pin { inst } {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -315,32 +318,71 @@ proc clusters { group size } {
   return $result
 }
 
+proc input_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "ECO: [$inst getName] has no input net"
+}
+
 proc attach_trees { group name clock_branch } {
   set counterpart [dict get $::tree_pins [lindex $group 0]]
   set point [centre $group]
   set leaves [tree_leaves [pin_net $counterpart CLK] {CLK}]
   if {$clock_branch} {
     set leaf_driver [[driver_of [nearest_leaf $leaves $point]] getInst]
-    set feed [lindex [lmap iterm [$leaf_driver getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}] 0]
-    set trunk_master [expr {[is_inverter $leaf_driver] ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
-    set trunk [add_cell $trunk_master eco_threshold_${name}_clock_trunk [list $leaf_driver]]
+    set feed [input_net $leaf_driver]
+    set upper [driver_of $feed]
+    set upper_feed ""
+    if {$upper ne "" && [is_buffer [$upper getInst]]} {
+      set upper [$upper getInst]
+      set upper_feed [input_net $upper]
+      set upper_source [driver_of $upper_feed]
+    }
+    if {$upper_feed ne "" && $upper_source ne "" && [is_buffer [$upper_source getInst]]} {
+      # The branch starts one level above the leaf, at the input of the
+      # leaf's own driver, with a trunk of that driver's cell beside it and
+      # a cell of the leaf's kind for each cluster: the same depth and
+      # polarity as the leaf.
+      set feed $upper_feed
+      set trunk_master [[$upper getMaster] getName]
+      set trunk_place $upper
+      set cluster_master [expr {[is_inverter $leaf_driver] ? "sky130_fd_sc_hd__clkinv_4" : "sky130_fd_sc_hd__clkbuf_4"}]
+    } else {
+      # The level above is fed by a clock gate or a port, whose net would
+      # take a long wire and a large load: the trunk takes the leaf's input
+      # and drives the registers itself, at the leaf's depth.
+      set trunk_master [expr {[is_inverter $leaf_driver] ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
+      set trunk_place $leaf_driver
+      set cluster_master ""
+    }
+    puts "ECO: the $name registers' clock branch starts at [$feed getName] with $trunk_master[expr {$cluster_master eq "" ? " driving them directly" : " and $cluster_master"}]"
+    set trunk [add_cell $trunk_master eco_threshold_${name}_clock_trunk [expr {$cluster_master eq "" ? $group : [list $trunk_place]}]]
     place_near $trunk
     attach $trunk A $feed
     set trunk_net [add_net eco_threshold_${name}_clock_trunk_net]
     $trunk_net setSigType CLOCK
     attach $trunk [output_pin $trunk] $trunk_net
-    set index 0
-    foreach cluster [clusters $group 2] {
-      set buffer [add_cell sky130_fd_sc_hd__clkbuf_4 eco_threshold_${name}_clock_$index $cluster]
-      place_near $buffer
-      attach $buffer A $trunk_net
-      set net [add_net eco_threshold_${name}_clock_${index}_net]
-      $net setSigType CLOCK
-      attach $buffer X $net
-      foreach inst $cluster {
-        attach $inst CLK $net
+    if {$cluster_master eq ""} {
+      foreach inst $group {
+        attach $inst CLK $trunk_net
       }
-      incr index
+    } else {
+      set index 0
+      foreach cluster [clusters $group 2] {
+        set buffer [add_cell $cluster_master eco_threshold_${name}_clock_$index $cluster]
+        place_near $buffer
+        attach $buffer A $trunk_net
+        set net [add_net eco_threshold_${name}_clock_${index}_net]
+        $net setSigType CLOCK
+        attach $buffer [output_pin $buffer] $net
+        foreach inst $cluster {
+          attach $inst CLK $net
+        }
+        incr index
+      }
     }
   } else {
     set taken [dict create]
