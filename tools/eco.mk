@@ -170,7 +170,7 @@ eco-picture: eco-layout
 	  -o $(THRESHOLD_REPORTS)/frozen_check.toml --added $(THRESHOLD_ADDED)
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(THRESHOLD_RESULTS)/6_final.def \
 	IMAGE_FILE=$(THRESHOLD_REPORTS)/6_final_unmarked.png IMAGE_AREA="$(call die_area_um,$(THRESHOLD_RESULTS)/6_final.def)" \
-	IMAGE_OPTIONS="Nets/Signal Nets/Clock" $(OPENROAD) -no_init -exit $(KANAB_ROOT)/flow/picture.tcl \
+	IMAGE_WIDTH=1200 IMAGE_OPTIONS="Nets/Signal Nets/Clock {Instances/Physical/Fill cell}" $(OPENROAD) -no_init -exit $(KANAB_ROOT)/flow/picture.tcl \
 	  > $(THRESHOLD_REPORTS)/6_final_eco_picture.log 2>&1 || { tail -5 $(THRESHOLD_REPORTS)/6_final_eco_picture.log; exit 1; }
 	$(PYTHON_EXE) $(KANAB_ROOT)/flow/eco_picture.py --picture $(THRESHOLD_REPORTS)/6_final_unmarked.png \
 	  --final $(THRESHOLD_RESULTS)/6_final.def --added $(THRESHOLD_ADDED) \
