@@ -120,12 +120,13 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
 # ECO TARGETS
-# The planned size of the ECO is derived in runs/12_release_1_2_eco.rst: 196
+# The planned size of the ECO is derived in runs/12_release_1_2_eco.rst: 189
 # cells of new function, clocking, reset, scan and input buffering, 68
-# repeaters on the runs from the bus registers to the decoder, and 94
-# buffers of the design repair on new nets, 358 in all (antenna diodes are not
-# counted). The bounds leave room for a rerun that places the new cells
-# differently, and none for a change of a start cell.
+# repeaters on the runs from the bus registers to the decoder, and 95
+# buffers of the design repair on new nets, 352 in all (antenna diodes are not
+# counted; 358 before the clock branches were brought to the leaves' depth).
+# The bounds leave room for a rerun that places the new cells differently,
+# and none for a change of a start cell.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -142,10 +143,11 @@ max = 420
 figure = "cells_removed"
 max = 3
 
-# The ECO routes 444 nets again (its own count: the new cells' nets and the
-# start nets that gain or lose a pin); detailed routing also reroutes the
-# neighbours it rips up in their routing cells, 997 nets in all in the run of
-# record. A full reroute would change over 100,000 nets.
+# The ECO routes 437 nets again (its own count: the new cells' nets and the
+# start nets that gain or lose a pin); global and detailed routing also
+# reroute the neighbours around congestion and in the routing cells they
+# repair, 995 nets in all at f92b459. A full reroute would change over
+# 100,000 nets.
 [[goal]]
 figure = "nets_rerouted"
 max = 1200
