@@ -99,6 +99,24 @@ eco-check-floorplan-bad: eco-layout place-def
 	grep "FAIL signal_layers: pins on \[\], wires on \['met5'\]" $(ECO_BAD_DEF).log
 	@echo "eco-check-floorplan-bad: the check failed on its bad input, as it must"
 
+# THRESHOLD MUTANTS
+# Hand-written mutants of the threshold compare, register, read term and copy
+# (tests/cases/threshold_mutants.json), each caught by the bench or the
+# target fails; a comment-only edit must survive and fail the run.
+THRESHOLD_MUTANTS = python3 tests/threshold_mutants.py --root $(CURDIR) --source $(THRESHOLD_SRC) \
+	--config $(THRESHOLD_CONFIG) --work $(BUILD_DIR)/eco/mutants --signoff $(SIGNOFF)
+
+.PHONY: eco-threshold-mutants eco-threshold-mutants-bad
+eco-threshold-mutants: eco-source
+	$(THRESHOLD_MUTANTS) --cases tests/cases/threshold_mutants.json --out $(SIGNOFF_OUT)/eco-threshold-mutants --jobs 4
+
+eco-threshold-mutants-bad: eco-source
+	mkdir -p $(SIGNOFF_OUT)
+	! $(THRESHOLD_MUTANTS) --cases tests/cases/threshold_mutants_bad.json --out $(SIGNOFF_OUT)/eco-threshold-mutants-bad \
+	  > $(SIGNOFF_OUT)/eco-threshold-mutants-bad.log 2>&1
+	grep "^comment_only *survived" $(SIGNOFF_OUT)/eco-threshold-mutants-bad.log
+	@echo "eco-threshold-mutants-bad: the run failed on its bad input, as it must"
+
 # ECO LAYOUT CHECKS
 # The ECO's frozen table and targets, with the bench and placement checks
 # that measure the locked goals' figures.

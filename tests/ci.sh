@@ -58,6 +58,8 @@ step function signoff_step "$LOG_DIR/function.out" make --no-print-directory fun
 
 # RELEASE 1.2 SOURCES: THE PATCHED COPY'S LOCK, DESIGN AND BENCH
 step eco_bench signoff_step "$LOG_DIR/eco_bench.out" make --no-print-directory eco-bench
+step eco_threshold_mutants make --no-print-directory eco-threshold-mutants
+step eco_threshold_mutants_bad_input make --no-print-directory eco-threshold-mutants-bad
 
 # SYNTHESIS AND LAYOUT AT FULL SIZE
 step synth make --no-print-directory synth
