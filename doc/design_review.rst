@@ -263,14 +263,21 @@ was written.
        while ``ITER_LIMIT`` from the same write is applied.
      - high
      - Each new register takes its clock from the same clock net as its
-       counterpart in release 1.1 (the copy's ``dst_data``, the bus
-       registers), at that net's leaf nearest to it, and its reset from its
-       own domain's synchronized reset. The ECO script finds the leaves by
-       walking the counterpart's tree from its root, and stops at clock
-       gates.
-     - The testbench's write while the decoder is idle, run on the patched
-       RTL and at sign-off on the ECO netlist (gatesim); ``make
-       eco-clock-check`` with the new sinks.
+       counterpart in release 1.1, and its reset from its own domain's
+       synchronized reset. The 12 ``dst_data`` bits take the nearest free
+       leaves of the ungated ``dec_clk`` tree that clocks the copy's other
+       bits, at most four new sinks a leaf. The 12 field and 12 ``held``
+       registers take a branch of their own (a trunk cell of the leaf's kind
+       fed from the input net of the nearest leaf of their counterparts' net,
+       and a buffer for each pair), because the leaves themselves went over
+       the clock slew bound (run 12, eco2). No new register hangs on a leaf
+       of another unit or behind another unit's clock gate.
+     - The testbench's write while the decoder is idle (``test=bus``), run
+       on the patched RTL (bench, 12 of 12) and on the ECO netlist (gatesim,
+       24 of 24) in the release run of release 1.2 (``runs/13``); ``make
+       eco-clock-check`` with the new sinks in the same run, and sign-off's
+       clocks check, which found the first branch of the bus registers one
+       stage too deep (``runs/12``, run A).
    * - R10
      - The address decode, the ``hrdata`` read multiplexer and the crossing's
        cones are rebuilt by synthesis of the patched RTL with new generated
@@ -283,7 +290,8 @@ was written.
        existing cones (the ``hrdata`` D pins, the copy's load enable), and the
        three removed cells are listed under ``except``.
      - Sign-off's ``frozen``, ``equiv`` and ``rtl`` checks in
-       ``signoff/kanab_fec_eco.toml``; ``make eco-equivalence``.
+       ``signoff/kanab_fec_eco.toml``, all passing in ``runs/13``; ``make
+       eco-equivalence`` (EQUIVALENT) on the same netlist.
    * - R11
      - Taking the ``hwdata`` bits off the unread-input list of release 1.1's
        configuration makes 1.1 fail its structure check, although nothing in
@@ -291,7 +299,9 @@ was written.
      - low
      - ``signoff/kanab_fec.toml`` is not touched. The ECO's configuration has
        its own list, without the write data bits.
-     - ``make signoff`` signs off both configurations.
+     - ``make signoff`` signs off both configurations; in ``runs/13`` the
+       structure check passed in each, release 1.1's with its 40 listed
+       unread inputs and the ECO's with its own 14.
    * - R12
      - With a 13-bit signed field, a write of 5,000 meant as "reject every
        descriptor" stores -3,192 and accepts every descriptor, noise
@@ -300,7 +310,8 @@ was written.
      - An unsigned field [11:0]. A write with any of bits 31:12 set stores
        4,095, as ``ITER_LIMIT`` saturates.
      - The testbench's writes of 0, 2,048, 4,095 and a value with upper bits
-       set, checked against the model.
+       set, checked against the model (``test=bus`` and ``test=frames``),
+       passing on the patched RTL and the ECO netlist in ``runs/13``.
    * - R13
      - After ``dec_rst_n`` alone the decoder's copy is 384 until the copy
        resends the register, so a frame that starts in the first cycle after
@@ -311,4 +322,6 @@ was written.
        frame's first beat to its decision (8 beats and about 230 cycles), and
        the specification states this bound as for ``ITER_LIMIT``.
      - The testbench's non-default threshold across each reset alone, with a
-       frame and an AHB access in the first cycle after it ends.
+       frame and an AHB access in the first cycle after it ends
+       (``test=dec_reset``, ``test=bus_reset``), passing on the patched RTL
+       and the ECO netlist in ``runs/13``.

@@ -4,12 +4,69 @@ Kanab-FEC integration notes
 The block is one hard macro, ``kanab_fec``, laid out flat on sky130_fd_sc_hd
 with fourteen ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. Its outline
 is a rectangle of 3,008.8 x 2,315.68 um (6.967 mm2, 1.30 : 1), and it holds
-145,651 placed cells. The ports and registers are specified in
-``interface.rst`` and the floorplan in ``floorplan.rst``. Unless another
-source is named, the figures below come from the release run of release 1.1
-(commit 7f62b25, run 11), which built the layout from a clean clone. Release
-1.0 (db5e925, run 09) had an outline of 2,880 x 2,413.6 um and other pin
-places.
+145,651 placed cells in release 1.1 and 146,006 in release 1.2. The ports
+and registers are specified in ``interface.rst`` and the floorplan in
+``floorplan.rst``. Unless another source is named, the figures below come
+from the release run of release 1.1 (commit 385d218, run 11), which built the
+layout from a clean clone, and the section "Release 1.2" gives what differs
+in release 1.2. Release 1.0 (db5e925, run 09) had an outline of 2,880 x
+2,413.6 um and other pin places.
+
+Release 1.2
+-----------
+
+Release 1.2 (commit f92b459, release run 13) is release 1.1 with the
+descriptor threshold ECO (``runs/12_release_1_2_eco.rst``). Sign-off's
+frozen check found every start cell in its place but the three cells of the
+old compare, and the pins, their order and the outline unchanged, so the
+pin table below, the supply ends and the halo hold for both releases. For
+the chip these differ:
+
+- Registers. ``DESC_THRESHOLD`` at 0x028 (``interface.rst``); release 1.1
+  reads 0 there. Every bit of ``hwdata`` is now read, 26 of them through a
+  new input buffer, and the timing views find 115 of the 131 data inputs
+  reaching a check inside the block, against 89 in release 1.1.
+- Clock arrivals at the port registers, which the chip's tree must match:
+
+  .. list-table:: Mean clock arrival at the port registers, release 1.2
+     :header-rows: 1
+
+     * - clock
+       - ss, 1.60 V, 100 C
+       - tt, 1.80 V, 25 C
+       - ff, 1.95 V, -40 C
+     * - ``dec_clk``
+       - 4.09 ns
+       - 2.31 ns
+       - 1.58 ns
+     * - ``hclk``
+       - 1.08 ns
+       - 0.61 ns
+       - 0.41 ns
+
+  The ``hclk`` arrival is 0.19 ns later at ss than in release 1.1, because
+  the ECO's clock branch for the 12 new bus registers loads the register
+  file's clock root. The ``hclk`` port registers stand within 0.127 ns of
+  their mean at ss and the ``dec_clk`` ones within 0.141 ns (sign-off's
+  figures).
+- Test. 25,570 flops in the same 16 chains: chain 0 holds 1,699 flops and
+  chain 15 (``hclk``) 241, so a pattern takes 1,699 ``dec_clk`` cycles and
+  241 ``hclk`` cycles to load. Sign-off's shift-mode setup slack is
+  2.950 ns at ss and the hold slack 0.122 ns at ff.
+- Supply. The pins and strap ends are unchanged. Sign-off's static drop at the
+  workload's 422.0 mW is 18.8 mV (1.04%) on ``VDD`` and 18.9 mV (1.05%) on
+  ``VSS``, at the same point as in release 1.1 (an estimate, see below), so
+  the chip's share in the table below stands.
+- Views. ``make eco-views`` builds release 1.2's views into
+  ``build/eco/views`` by the rules of the section "Views" below, and runs
+  the same read-backs: in the working build at f92b459, on the layout that the release run
+  rebuilt bit for bit, all 72 checks passed, and the hand-off constraints
+  gave sign-off's worst setup and hold in all six modes and corners, 48
+  figures with a largest gap of 0.04 ps (setup at tt). The IHP reference
+  report holds the synthesis of the patched RTL (``port.rst``).
+
+Pins
+----
 
 Signal pins touch the die edge, on met2 along the north and south edges and
 on met3 along the west and east edges. The supplies enter on met5 at the west

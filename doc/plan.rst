@@ -885,4 +885,10 @@ programmable acceptance bound (``DESC_THRESHOLD``, see "Frame handling" and
   ``dec_clk`` chain.
 - The ECO has its own sign-off configuration, ``signoff/kanab_fec_eco.toml``,
   with the same limits, a ``[frozen]`` table and targets of its own. The
-  run record is ``runs/12_release_1_2_eco.rst``.
+  run records are ``runs/12_release_1_2_eco.rst`` and, for the release run
+  of commit f92b459, ``runs/13_release_1_2.rst``.
+- The bus registers' clock branches have the leaves' depth: the field
+  registers hang on a trunk fed from the leaves' own input, and the
+  ``held`` registers' branch starts one level above their leaf, so that the
+  field registers, which are ``hclk`` port registers, stand within 2% of the
+  period of the port registers' mean arrival.

@@ -246,6 +246,84 @@ The same target then inverts bit 0 of the first IHP word of
     36208 identical words in 11 of 12 runs
     PORT RESULT FAIL
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the descriptor threshold ECO
+(``runs/12_release_1_2_eco.rst``). No constraint changed: both modes use
+``constraints/func.sdc`` and ``constraints/shift.sdc`` as released in 1.1,
+and the ECO's sign-off configuration names the same files, limits, corners
+and port figures. The IHP reference is synthesized again from the patched
+RTL (``make eco-synth-ihp``, with the release's own rules): 143,168 cells,
+25,570 registers and 4.48 mm2 with the macros, worst slack -1.80 ns with
+ideal clocks and fan-out wires and +0.09 ns by synthesis's estimate of a
+layout. ``make eco-port-result`` compares it with the ECO's final netlist,
+scan chains included, over the twelve runs of the patched bench, the
+threshold runs among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - words, sky130
+     - words, IHP
+     - result
+   * - ``test=workload``
+     - 1,344
+     - 1,344
+     - identical
+   * - ``test=formats``
+     - 6,728
+     - 6,728
+     - identical
+   * - ``test=frames``
+     - 21,096
+     - 21,096
+     - identical
+   * - ``test=stalls``
+     - 1,904
+     - 1,904
+     - identical
+   * - ``test=bus``
+     - 264
+     - 264
+     - identical
+   * - ``test=dec_reset``
+     - 2,200
+     - 2,200
+     - identical
+   * - ``test=bus_reset``
+     - 704
+     - 704
+     - identical
+   * - ``test=both_resets``
+     - 1,056
+     - 1,056
+     - identical
+   * - ``test=sweep_dec``
+     - 0
+     - 0
+     - identical
+   * - ``test=sweep_bus``
+     - 0
+     - 0
+     - identical
+   * - ``test=stalls,seed=2``
+     - 1,904
+     - 1,904
+     - identical
+   * - ``test=dec_reset,seed=3,test_mode=1``
+     - 2,200
+     - 2,200
+     - identical
+
+``PORT RESULT PASS`` for 39,400 identical words in 12 of 12 runs, in the
+release run of release 1.2 (``runs/13``). The ECO layout of 7526267 (run 12,
+run A, before the clock branch fix) gave the same words in the working
+build, where the target took 7 min 34 s with both syntheses. The threshold runs add words in ``frames``
+(the decoded threshold frames), ``bus`` (case 2 decoded at 502) and the two
+``dec_reset`` runs.
+
 What the comparison leaves out
 ------------------------------
 

@@ -728,11 +728,13 @@ probe without gaps comes at a fixed cycle.
 Results
 ~~~~~~~
 
-We ran ``make eco-source`` and then
-``signoff run signoff/kanab_fec_eco.toml --only lock,design,bench,coverage,mutants``
-at commit b59eb51, on the RTL of ``eco/threshold_rtl.patch``. Every run
-passed and ``bench_frame_cycles`` stayed at 39,189. ``make model`` passed its
-17 self-checks and found the 62 case files equal to the generator's output.
+``make eco-function`` (``make eco-source``, then
+``signoff run signoff/kanab_fec_eco.toml --only lock,design,bench,coverage,mutants``)
+ran at commit d7affe7 in the working build of run 12, on the RTL of
+``eco/threshold_rtl.patch``; the patches and cases are those of 30ca94a and
+1f567e3. Every run passed and ``bench_frame_cycles`` stayed at 39,189. The
+five checks took 5 min 48 s. ``make model`` at the same commit passed its 17
+self-checks and found the 62 case files equal to the generator's output.
 
 .. list-table::
    :header-rows: 1
@@ -773,8 +775,8 @@ aside, and the six survivors (15, 18, 90, 93, 96 and 97) are the mutants of
 release 1.1 listed above, for the same reasons.
 
 A second draw (``--only lock,design,bench,mutants --seed 2``, at commit
-fbd4e1d with the same bench) caught 28 of 30 over all modules and 18 of 20 in
-control logic. It put no mutant on the threshold logic. Two of its survivors
+d7affe7 in the same working build, 7 min 23 s) caught 28 of 30 over all
+modules and 18 of 20 in control logic. It put no mutant on the threshold logic. Two of its survivors
 are in the settings copy: mutant 10 loads ``dst_data`` from ``held`` in
 every cycle instead of after the synchronized request, and mutant 94 leaves
 the bus side's first request synchronizer stage without reset, where after
@@ -786,25 +788,79 @@ a bus reset, so no frame sees a value before its write. The hazard of mutant
 simulation cannot show. Its other survivors (23 and 103) are in the lanes
 and were not analysed.
 
+Neither draw put a mutant on the compare, the register, its read term or
+the copy's new bits, which the issue asks the mutant set to cover.
+``make eco-threshold-mutants`` therefore runs sign-off's lock, design and
+bench checks of the ECO configuration on eight hand-written mutants
+(``tests/cases/threshold_mutants.json``), each in a copy of its own of the
+patched sources (``tests/threshold_mutants.py``). At e0b8dcc, in 3 min 32 s
+with four at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - result
+   * - ``compare_equal_corrupt``
+     - a correlation equal to the threshold is corrupt (``<=``)
+     - caught by ``frames``, ``bus``, both ``dec_reset`` runs and
+       ``sweep_bus``
+   * - ``compare_unsigned_score``
+     - the correlation compared as unsigned
+     - caught by ``frames`` (the descriptor at minus the sum of all
+       codewords)
+   * - ``no_saturation``
+     - a write with upper bits set stores its low bits
+     - caught by ``frames`` and ``bus``
+   * - ``field_reset_383``
+     - the register resets to 383
+     - caught by ``frames``, ``bus`` and ``bus_reset``
+   * - ``read_bit_11_lost``
+     - bit 11 reads 0
+     - caught by ``frames`` and ``bus``
+   * - ``copy_bit_0_lost``
+     - the decoder's copy loses bit 0
+     - caught by six runs
+   * - ``copy_reset_zero``
+     - the decoder's copy resets to 0 in place of 384
+     - survives
+   * - ``write_other_address``
+     - the register at 0x02C
+     - caught by six runs
+
+``copy_reset_zero`` survives. After a decoder reset alone the copy is sent
+again within its latency (at most 49 ``dec_clk`` cycles), and the earliest
+descriptor decision comes 50 cycles after a frame's eighth beat, at least 57
+after its first, so while
+``hclk`` runs, as the interface requires, no run can see the copy's reset
+value. The target fails on it, and the miss stands in ``signoff/pending``
+(``eco_threshold_mutants``). ``make eco-threshold-mutants-bad`` runs a
+comment-only edit, which must survive and fail the run; it does.
+
 The twelve runs simulate 1,110,815 ``dec_clk`` cycles together, against
 982,138 for the bench of release 1.1 on the same RTL. The additions are
 41,670 cycles in ``frames``, 56,970 in ``sweep_bus``, 12,020 in ``bus``,
-8,091 and 8,086 in the two ``dec_reset`` runs and 1,840 in ``bus_reset``. On
-this machine, which was shared by other runs at the time, the twelve runs
-took 30.0 s of Verilator time together, of which 9.7 s were ``frames`` and
-1.3 s ``sweep_bus``.
+8,091 and 8,086 in the two ``dec_reset`` runs and 1,840 in ``bus_reset``
+(counted when the bench patch was written, on a machine that has since been
+replaced, where the twelve runs took 30.0 s of Verilator time while other runs
+shared it). Sign-off's ``rtl_simulation_s`` was 10.9 s in ``make
+eco-function`` at d7affe7, with the layout flow running beside it.
 
 In ``sweep_bus`` the new value was taken up to 211 cycles after the probe's
 eighth beat and the old one kept from 219, so the decision sits between them
 and the spread (8 cycles) is well inside the copy latency.
 
-Not run: the testbench on the ECO netlist (the ``gatesim`` check, where the
-idle write matters most, because a new copy register clocked behind a closed
-gate would only miss its capture in the netlist), the equivalence proof, the
-runs in the simulator, and the lock comparison, which was not applicable
-from the working copy that ran the checks (its limits file is unchanged). The observable
-outcome of a mixed copy is only a corrupt descriptor, so a mix that leaves
-the field at or below the probe's correlation is not seen.
+The runs above are on the patched RTL. In the release run of release 1.2
+(``runs/13``) sign-off ran the same bench on the ECO's final netlist as well
+(``gatesim``, 24 of 24 items), where the idle write matters most, because a
+new copy register clocked behind a closed gate would only miss its capture
+in the netlist; its equiv and rtl checks and ``make eco-equivalence``
+proved the netlist equal to the patched RTL, and ``make eco-port-result``
+ran the twelve runs on both netlists in the simulator (``port.rst``). The
+lock comparison passed in that run. The observable outcome of a mixed copy
+is only a corrupt descriptor, so a mix that leaves the field at or below the
+probe's correlation is not seen.
 
 Equivalence
 -----------

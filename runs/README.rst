@@ -150,6 +150,34 @@ Placement figures use ideal clocks and placement parasitics.
      - 145,651 placed
      - 6.967 mm2 die, 55.0% at the start
 
+   * - `12 <12_release_1_2_eco.rst>`_
+     - 261f28d to f92b459
+     - the threshold ECO on release 1.1's routed database: script trials,
+       frozen table, targets, a clean-clone run of 7526267 (SIGNOFF PASS for
+       both releases; ``hclk`` port registers 0.504 ns from their mean) and
+       the clock branches brought to the leaves' depth
+     - 0.00 (worst +0.363, sign-off)
+     - 0.00
+     - +0.122 at ff (sign-off)
+     - 3 gcell edges over the adjusted capacity after the incremental
+       route, all with free tracks
+     - 0
+     - 146,006 placed (352 added, 3 removed)
+     - 6.967 mm2 die, unchanged
+
+   * - `13 <13_release_1_2.rst>`_
+     - f92b459 (release 1.2)
+     - release 1.2, clean clone, ``make signoff`` (release 1.1, then the
+       ECO): SIGNOFF PASS for both; ``make eco-equivalence``, and
+       ``make eco-views`` and ``.ci/run`` beside it
+     - 0.00 (worst +0.363, sign-off)
+     - 0.00
+     - +0.122 at ff (sign-off)
+     - as run 12
+     - 0
+     - 146,006 placed
+     - 6.967 mm2 die
+
 Placed hold figures are the unrepaired ones, since hold is repaired after
 the clock tree. The trial global route at commit 9198126 overflowed
 (GRT-0116, 12,459 gcell edges, worst 281% at (2401, 1476) um at the mouth of
@@ -167,6 +195,10 @@ c8b9b9e, the last change of ``rtl/``, where coverage is 100% of lines and
 branches and mutants meet both bars (27 of 30, control 16 of 20, at
 2401a53 with the bench's case 29). A later RTL change needs a reason from a
 report, a review or a failing test.
+
+Release 1.2 leaves ``rtl/`` as it is. Its one change, the programmable
+descriptor threshold, stands as ``eco/threshold_rtl.patch`` (30ca94a) and is
+laid out as an ECO on release 1.1's routed database (runs 12 and 13).
 
 Sign-off runs
 -------------
@@ -236,3 +268,22 @@ Sign-off runs
    * - 385d218 (release 1.1)
      - ``make signoff`` from a clean clone, then ``make views`` and ``make equivalence``
      - SIGNOFF PASS, 29 checks, every own check passes, the equivalence proof in 77 s; 132 min with other runs beside it (runs/11)
+   * - d7affe7, 9c4d8de
+     - ``signoff run signoff/kanab_fec_eco.toml --only frozen,goals``, then
+       ``--only lock,design,bench,placement,frozen,goals``
+     - frozen passes; goals fail on the first bounds (358 cells added, 997
+       nets rerouted), then pass on the derived ones (runs/12)
+   * - 7526267
+     - ``make signoff`` from a clean clone (release 1.1, then the ECO)
+     - SIGNOFF PASS, 28 checks for release 1.1 (lock not applicable) and 30
+       for the ECO, every own check passes, 7,266 s; sign-off's ``hclk`` port
+       registers 0.504 ns from their mean (runs/12, run A)
+   * - f92b459
+     - ``--only lock,design,bench,placement,clocks,slack,electrical,frozen,goals``
+       on the ECO in the working build
+     - all pass; ``hclk`` port registers 0.127 ns from their mean (runs/12)
+   * - f92b459 (release 1.2)
+     - ``make signoff`` from a clean clone, then ``make eco-equivalence``
+     - SIGNOFF PASS, 29 checks for release 1.1 and 30 for the ECO, every own
+       check passes on both layouts, 6,420 s; the ECO proved equal to the
+       patched RTL (runs/13)

@@ -13,3 +13,17 @@ kanab_fec,setup_slack_ns,0.363036
 kanab_fec,synth_cells,88612
 kanab_fec,timed_endpoints,131664
 kanab_fec,wire_length_um,7.38613e+06
+kanab_fec_eco,bench_frame_cycles,39189
+kanab_fec_eco,cell_area_um2,1.69403e+06
+kanab_fec_eco,core_area_um2,6.74881e+06
+kanab_fec_eco,die_area_um2,6.96742e+06
+kanab_fec_eco,excepted_endpoints,402
+kanab_fec_eco,exceptions,16
+kanab_fec_eco,hold_slack_ns,0.122276
+kanab_fec_eco,max_delays_ns,10
+kanab_fec_eco,period_ns,10
+kanab_fec_eco,power_mw,421.965
+kanab_fec_eco,setup_slack_ns,0.363374
+kanab_fec_eco,synth_cells,88484
+kanab_fec_eco,timed_endpoints,131856
+kanab_fec_eco,wire_length_um,7.45101e+06
