@@ -187,11 +187,12 @@ the chip must add. `doc/port.rst` is the port note.
 | `doc/integration.rst` | what the chip needs from the block |
 | `doc/design_review.rst` | the review table |
 | `doc/verification.rst` | test cases and the testbench |
-| `rtl/` | the RTL; `rtl/sky130` and `rtl/ihp` hold the only kit-specific wrappers |
-| `tb/`, `tests/cases/` | the testbench, its unit benches and the model's cases |
+| `rtl/` | the RTL of release 1.1; `rtl/sky130` and `rtl/ihp` hold the only kit-specific wrappers |
+| `eco/` | release 1.2's RTL and bench changes as patches, which `make eco-source` applies to a copy |
+| `tb/`, `tests/cases/` | the testbench, its unit benches, the model's cases and the threshold mutants |
 | `model/` | the bit-exact reference model and the case generator |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | the flow's settings and hooks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.1 and of the ECO, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each |
 | `tools/` | everything that is specific to the team's tools |
