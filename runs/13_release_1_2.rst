@@ -168,7 +168,9 @@ the lock beside it, while the release run and the views run shared the
 machine: exit 0 after 2,557 s (43 minutes), all 19 steps passing
 (``function`` 354 s, ``route`` 369 s, ``layout`` 707 s, ``eco_layout`` 91 s,
 ``eco_layout_checks`` 191 s). The two threshold mutant steps were added
-after it (e0b8dcc, about 5 minutes) and were not timed in CI.
+after it (e0b8dcc). A clean clone of 177d6f5 then ran ``.ci/run`` alone on
+the machine: exit 0 after 2,147 s, 20 steps passing and
+``eco_threshold_mutants`` open as listed (137 s; its bad input 69 s).
 
 The configuration copy's crossing passed sign-off's crossings check under
 the existing entries, 101 crossings against 89 in release 1.1 (the 12 new

@@ -99,7 +99,7 @@ gate-level simulation, mutants of the patched RTL, the rtl and equiv
 proofs), the scan shift, reset and port result checks of either layout,
 the ECO's equivalence proof and the hand-off views; `make signoff`,
 `make eco-equivalence` and `make eco-views` run those. A clean clone of
-f92b459 ran `.ci/run` with exit 0 in 2,557 s (43 minutes), all 19 steps passing, while the release run and a views run shared the machine (run 13). The two threshold mutant steps came after it and take about 5 minutes more; the first shows as OPEN. Other targets:
+f92b459 ran `.ci/run` with exit 0 in 2,557 s (43 minutes), all 19 steps passing, while the release run and a views run shared the machine (run 13). The two threshold mutant steps came after it; a clean clone of 177d6f5, with them, ran `.ci/run` with exit 0 in 2,147 s (36 minutes) on an otherwise idle machine: 20 steps passed and `eco_threshold_mutants` showed as OPEN. Other targets:
 
 | target | what it does |
 |---|---|
