@@ -333,13 +333,30 @@ Resets
 
 Each reset alone leaves the other domain running. After ``hresetn`` alone the
 decoder keeps its copy of ``ITER_LIMIT``, ``OVERRIDE`` and ``DESC_THRESHOLD``
-until the register reset values reach it through the crossing; a frame decided
-in that time uses the old values. After ``dec_rst_n`` alone the bus side keeps
-its registers, the decoder's copy restarts at the reset values (8, no
-override, 384) and receives the registers again within the copy latency
-above. That latency is far shorter than the time from a frame's first beat to
-its decision (8 beats and about 230 cycles), so a frame that starts in the
-first cycle after ``dec_rst_n`` rises is judged with the programmed values. No port
+until the register reset values reach it through the crossing, at most 6
+``hclk`` cycles plus 8 ``dec_clk`` cycles after ``hresetn`` rises. A frame
+decided in that time uses the old values. While ``hresetn`` is held low no
+copy is made, so the decoder keeps working with the values it holds for as
+long as the bus stays in reset.
+
+After ``dec_rst_n`` alone the bus side keeps its registers, the decoder's copy
+restarts at the reset values (8, no override, 384) and receives the registers
+again at most ``max(3 Td, 3 Th - tlow) + 8 Td + 3 Th`` after ``dec_rst_n``
+rises, where ``Td`` and ``Th`` are the ``dec_clk`` and ``hclk`` periods and
+``tlow`` is the time that ``dec_rst_n`` was low. A frame that starts in the
+first cycle after ``dec_rst_n`` rises, with its beats back to back, is
+decided on the 234th ``dec_clk`` edge after the rise at the earliest, and it
+is judged with the programmed values when that copy time is at most 232 Td.
+With the shortest reset this holds for any ``hclk`` period up to 38 ``dec_clk``
+periods (the plan derives both figures). At 10 ns and 25 ns the copy takes
+at most 19 ``dec_clk`` cycles.
+
+A decoder reset while ``hresetn`` is held low therefore leaves the decoder on
+the reset values until the bus comes out of reset. Frames decoded in that
+time take 8 iterations, no override and a threshold of 384, and they reach
+the frame-store port as usual. When ``hresetn`` rises the registers also hold
+their reset values, so the copy changes nothing, and the counters' copies and
+``IRQ_STATUS`` follow the rules for a bus reset above. No port
 accepts a transfer while the logic behind it is in reset: ``dmd_ready`` and
 ``fs_valid`` are low while the decoder is in reset, and the AHB slave is
 entirely in reset while ``hresetn`` is low.

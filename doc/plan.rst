@@ -746,10 +746,17 @@ its 384 words and a tail of 132 cycles. From rate 2/3 on only the last eight
 words are left, 12 cycles. Every decoded format keeps 4,856 cycles an
 iteration and 42,000 a frame by this estimate, as the format table shows.
 
-The descriptor decision is serial, eight cycles for each of the 27 formats,
-and takes about 230 cycles. That is far less than the 2,025 beats of the
-shortest frame, so the format is known before the loader reaches the end of
-any frame. The testbench prints ``FIGURE frame_cycles N`` for format 11 with
+The descriptor decision is serial, eight cycles for each of the 27 formats.
+It is registered 223 ``dec_clk`` edges after the edge that accepts the
+frame's eighth beat: one edge shifts that beat in and starts the correlator,
+216 edges correlate, three more fill the beat-sum pipeline, and one edge each
+registers the last score, the largest score and the decision. With the eight
+beats back to back, as ``dmd_valid`` held high gives them, the decision edge
+is the 230th after the edge that accepts the first beat. That is far less
+than the 2,025 beats of the shortest frame, so the format is known before
+the loader reaches the end of any frame. The decision edge is also the only
+edge at which the decoder reads ``ITER_LIMIT``, ``OVERRIDE`` and
+``DESC_THRESHOLD`` for the frame (see "Settings copy"). The testbench prints ``FIGURE frame_cycles N`` for format 11 with
 ``dmd_valid`` and ``fs_ready`` held high, and that run carries the sustained
 workload.
 
@@ -805,6 +812,77 @@ input of the ``hclk`` domain.
 
 With ``test_mode`` high the synchronized decoder reset follows its pin, so
 shifted data never resets a chain. Both reset pins are held inactive in shift.
+
+Settings copy
+~~~~~~~~~~~~~
+
+``ITER_LIMIT``, ``OVERRIDE`` and ``DESC_THRESHOLD`` reach the decoder through
+``u_regs.u_cfg_cross``, a four-phase handshake that runs continuously. The
+decoder raises its request, the bus side answers with the request through a
+two-stage synchronizer (the acknowledge) and stops loading ``held``, the
+decoder sees the acknowledge through its own two-stage synchronizer, takes
+``held`` on the next edge and drops the request, and the bus side drops the
+acknowledge. A two-stage synchronizer passes a level on the second edge of
+its clock after the level changes, and we allow one more edge for a first
+stage that resolves late. With ``Td`` the ``dec_clk`` period and ``Th`` the
+``hclk`` period, the steps of one transfer take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - zero-delay simulation
+     - with one late edge a synchronizer
+   * - release of the decoder reset synchronizer
+     - 2 Td
+     - 3 Td
+   * - acknowledge seen low by the decoder
+     - 2 Td
+     - 3 Td
+   * - request raised
+     - 1 Td
+     - 1 Td
+   * - acknowledge raised, ``held`` frozen
+     - 2 Th
+     - 3 Th
+   * - acknowledge seen high, ``held`` taken
+     - 3 Td
+     - 4 Td
+
+After ``dec_rst_n`` rises alone the decoder's copy holds the reset values
+(8 iterations, no override, 384) until it takes the registers. The
+acknowledge falls at most 3 Th after ``dec_rst_n`` falls, because the reset
+clears the request at once, so with ``tlow`` the time that ``dec_rst_n`` was
+low the copy takes the registers at most
+
+    Tcopy = max(3 Td, 3 Th - tlow) + 8 Td + 3 Th
+
+after ``dec_rst_n`` rises, and at most max(2 Td, 2 Th - tlow) + 6 Td + 2 Th
+in a zero-delay simulation. After a register write the worst case is a write
+on the edge that freezes ``held``, so the transfer under way carries the old
+values and the next one the new, 12 Td + 6 Th in all (9 Td + 4 Th in
+simulation). The specification's bound for a write, 30 ``dec_clk`` cycles
+plus 6 ``hclk`` cycles, covers that. After ``hresetn`` rises the acknowledge
+first falls and the next transfer carries the reset values of the registers,
+6 Th + 8 Td at most. While ``hresetn`` is low the acknowledge is held high,
+so no transfer starts and the decoder keeps the values it holds, the reset
+values if the decoder was reset in that time.
+
+A frame offered in the first cycle after ``dec_rst_n`` rises is accepted at
+the earliest on the fourth ``dec_clk`` edge after the rise: two edges release
+the reset synchronizer and one raises ``dmd_ready``. At the fastest beat rate
+its decision is then registered on the 234th edge, at least 233 Td after the
+rise, and the copy must be taken on an earlier edge. The frame is therefore
+judged with the programmed values when
+
+    max(3 Td, 3 Th - tlow) + 8 Td + 3 Th <= 232 Td
+
+With the shortest reset (``tlow`` = 4 Td) and Th of at least 7/3 Td this is
+6 Th + 4 Td <= 232 Td, so Th <= 38 Td. For Th below 7/3 Td it reads
+3 Th + 11 Td <= 232 Td, which always holds. At 10 ns and 25 ns the copy takes
+at most 190 ns, 19 ``dec_clk`` cycles, against the 232 that the frame
+allows. A ``dec_clk`` period of 10 ns needs an ``hclk`` period of at most
+380 ns, and a faster ``dec_clk`` moves that bound down in proportion.
 
 Modes are ``func`` and ``shift``. Full scan covers both domains in 16 chains,
 each within one domain. Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` behind

@@ -445,9 +445,11 @@ The bench depends on these readings where ``interface.rst`` leaves a choice:
   port.
 - ``ITER_LIMIT`` is saturated from the field ``hwdata[3:0]`` alone, so a
   write of 0x10 stores 1.
-- The descriptor decision comes between 50 and 300 cycles after the
-  frame's eighth beat, as the plan's figure of about 230 cycles says. A frame
-  offered at once after a reset is therefore decided after the copy latency.
+- The bench allows the descriptor decision to come between 50 and 300
+  cycles after the frame's eighth beat. The design registers it 223 cycles
+  after the edge that accepts that beat (plan, "Throughput"), and the
+  ``sweep_bus`` run places it there. The window's lower end is the bench's
+  own margin, not a figure of the design.
 
 Not covered: the wrap of the counters at 65,536, which needs that many
 frames, and scan shift (``scan_en`` high), which has its own simulation.
@@ -718,9 +720,10 @@ After each threshold frame the bench waits for a quiet state and then checks
 checks of the ``bus`` run moved to 0x02C.
 
 In ``sweep_bus`` an offset is measured to the edge that ends the write. A
-decision must take the new value when the write ends a copy latency (49
-cycles with alignment) before the earliest decision (50 cycles after the
-eighth beat), and the old one when it ends after the latest (240 cycles).
+decision must take the new value when the write ends the bench's copy
+allowance (49 cycles with alignment) before the earliest decision that the
+bench allows (50 cycles after the eighth beat), and the old one when it ends
+after the latest (240 cycles).
 The largest offset that took the new value and the smallest that kept the
 old one must lie less than a copy latency apart, because the decision of a
 probe without gaps comes at a fixed cycle.
