@@ -1,4 +1,6 @@
-# Clock arrival at every dec_clk sink of a built tree, at the slow corner.
+# Clock arrival at every sink of the dec_clk and hclk trees, at the slow
+# corner: insertion, skew over all sinks and the port registers' spread from
+# their mean, each clock against the same tree targets and its own period.
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
@@ -14,19 +16,28 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
-set period [get_property [get_clocks dec_clk] period]
 set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
-set port_limit [expr {0.02 * $period}]
-set failures {}
+set clocks {dec_clk hclk}
+foreach clock $clocks {
+  dict set failures $clock {}
+}
+
+proc fault {clock text} {
+  dict lappend ::failures $clock $text
+}
 
 # SINKS
-# Register clock pins of the decoder clock, and the clock pins of every SRAM,
-# which must hang on the same tree.
-set sinks {}
+# Register clock pins of each clock, and for dec_clk the clock pins of every
+# SRAM, which must hang on the decoder's tree.
+foreach clock $clocks {
+  dict set sinks $clock {}
+}
 foreach pin [get_pins -hierarchical * -filter "is_register_clock"] {
-  if {"dec_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-    lappend sinks $pin
+  foreach clock [lmap clock [get_property $pin clocks] {get_name $clock}] {
+    if {[dict exists $sinks $clock]} {
+      dict lappend sinks $clock $pin
+    }
   }
 }
 # A port that the design never uses may have its clock tied low, but only
@@ -43,8 +54,10 @@ proc tie_level {iterm} {
   return [expr {[[$driver getMTerm] getName] eq "HI" ? 1 : 0}]
 }
 
-set sram_pins 0
-set idle_ports 0
+foreach clock $clocks {
+  dict set sram_pins $clock 0
+  dict set idle_ports $clock 0
+}
 foreach inst [get_cells -hierarchical * -filter "ref_name == $::env(SRAM_MASTER)"] {
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
     set port_name [get_property [get_property $pin liberty_port] name]
@@ -52,7 +65,7 @@ foreach inst [get_cells -hierarchical * -filter "ref_name == $::env(SRAM_MASTER)
       continue
     }
     if {[get_property $pin net] eq ""} {
-      lappend failures "[get_full_name $pin] is not connected"
+      fault dec_clk "[get_full_name $pin] is not connected"
       continue
     }
     set db_inst [sta::sta_to_db_inst $inst]
@@ -60,37 +73,22 @@ foreach inst [get_cells -hierarchical * -filter "ref_name == $::env(SRAM_MASTER)
     if {$clock_tie ne ""} {
       set select [$db_inst findITerm [string map {clk csb} $port_name]]
       if {$clock_tie == 0 && $select ne "NULL" && [tie_level $select] eq "1"} {
-        incr idle_ports
+        dict incr idle_ports dec_clk
       } else {
-        lappend failures "[get_full_name $pin] is tied while its port is not held idle"
+        fault dec_clk "[get_full_name $pin] is tied while its port is not held idle"
       }
       continue
     }
-    incr sram_pins
-    if {[lsearch -exact $sinks $pin] < 0} {
-      lappend sinks $pin
+    dict incr sram_pins dec_clk
+    if {[lsearch -exact [dict get $sinks dec_clk] $pin] < 0} {
+      dict lappend sinks dec_clk $pin
     }
   }
 }
 
-# ARRIVALS
-set arrivals {}
-foreach pin $sinks {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || $arrival > 1e10 || $arrival < -1e10} {
-    lappend failures "[get_full_name $pin] has no clock arrival"
-    continue
-  }
-  lappend arrivals [list $arrival [get_full_name $pin]]
-}
-set arrivals [lsort -real -index 0 $arrivals]
-lassign [lindex $arrivals 0] earliest earliest_pin
-lassign [lindex $arrivals end] latest latest_pin
-set skew [expr {$latest - $earliest}]
-
 # PORT REGISTERS
-# Registers fed straight from a decoder input, or feeding a decoder output,
-# through the port buffers only.
+# dec_clk: registers fed straight from a decoder input (dmd_*, fs_*), or
+# feeding a decoder output, through the port buffers only.
 proc registers_on {net direction depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -115,55 +113,143 @@ proc registers_on {net direction depth} {
   return $found
 }
 
-set port_registers {}
+set decoder_registers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
   if {![regexp {^(dmd_|fs_)} $name] || [$bterm getNet] eq "NULL"} {
     continue
   }
   set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
-  lappend port_registers {*}[registers_on [$bterm getNet] $direction 8]
+  lappend decoder_registers {*}[registers_on [$bterm getNet] $direction 8]
 }
-set port_arrivals {}
-foreach name [lsort -unique $port_registers] {
+dict set port_pins dec_clk {}
+foreach name [lsort -unique $decoder_registers] {
   set clock_pin [get_pins -quiet $name/CLK]
-  if {$clock_pin eq ""} {
+  if {$clock_pin ne ""} {
+    dict lappend port_pins dec_clk $clock_pin
+  }
+}
+
+# hclk: the AHB-Lite budgets count from the mean hclk arrival at the
+# registers on the ports' timed paths ('signoff help timing'), so the port
+# registers are those that capture a path from hsel, haddr, htrans, hwrite,
+# hsize, hburst, hprot, hmastlock, hwdata or hready, or launch one to hrdata,
+# hreadyout, hresp or irq, through any logic (the timer's fan-out and fan-in,
+# which stop at register pins): the address-phase registers, hreadyout, the
+# fields written from hwdata and the output flops. Clock gates, macros and
+# antenna diodes are no registers. hresetn is left out, since it reaches the
+# reset pin of nearly every hclk register, as are the idle scan ports.
+set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hwdata[*] hready}]
+set bus_outputs [get_ports {hrdata[*] hreadyout hresp irq}]
+set bus_pins [concat [get_fanout -from $bus_inputs -endpoints_only] [get_fanin -to $bus_outputs -startpoints_only]]
+set bus_registers {}
+foreach pin $bus_pins {
+  if {[get_property $pin is_port]} {
     continue
   }
-  lappend port_arrivals [get_property $clock_pin arrival_max_rise]
+  set inst [get_property $pin instance]
+  if {[get_property $inst is_macro]} {
+    continue
+  }
+  foreach clock_pin [get_pins -of_objects $inst -filter "is_register_clock"] {
+    dict set bus_registers [get_full_name $clock_pin] $clock_pin
+  }
 }
-set port_count [llength $port_arrivals]
-if {$port_count == 0} {
-  lappend failures "no port register found"
-  set port_mean 0
-  set port_spread 0
-} else {
-  set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / $port_count}]
-  set port_spread [tcl::mathfunc::max {*}[lmap arrival $port_arrivals {expr {abs($arrival - $port_mean)}}]]
+dict set port_pins hclk {}
+dict for {name clock_pin} $bus_registers {
+  set on [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+  if {[llength $on] && "hclk" ni $on} {
+    fault hclk "$name is on an AHB port path but clocked by [join $on {, }]"
+    continue
+  }
+  dict lappend port_pins hclk $clock_pin
+}
+
+# ARRIVALS
+proc arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time] || $time > 1e10 || $time < -1e10} {
+    return ""
+  }
+  return $time
+}
+
+proc measure {clock parasitics} {
+  if {$clock in [lmap defined [all_clocks] {get_name $defined}]} {
+    set period [get_property [get_clocks $clock] period]
+  } else {
+    fault $clock "not defined in the SDC"
+    set period 0
+  }
+  set port_limit [expr {0.02 * $period}]
+
+  set arrivals {}
+  foreach pin [dict get $::sinks $clock] {
+    set time [arrival $pin]
+    if {$time eq ""} {
+      fault $clock "[get_full_name $pin] has no clock arrival"
+      continue
+    }
+    lappend arrivals [list $time [get_full_name $pin]]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  if {[llength $arrivals]} {
+    lassign [lindex $arrivals 0] earliest earliest_pin
+    lassign [lindex $arrivals end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    if {$latest > $::insertion_limit} {
+      fault $clock "insertion [format %.3f $latest] ns over $::insertion_limit ns"
+    }
+    if {$skew > $::skew_limit} {
+      fault $clock "skew [format %.3f $skew] ns over $::skew_limit ns"
+    }
+  } else {
+    fault $clock "no sink found"
+    lassign {0 - 0 - 0} earliest earliest_pin latest latest_pin skew
+  }
+
+  set port_arrivals {}
+  foreach pin [dict get $::port_pins $clock] {
+    set time [arrival $pin]
+    if {$time eq ""} {
+      fault $clock "port register [get_full_name $pin] has no clock arrival"
+      continue
+    }
+    lappend port_arrivals [list $time [get_full_name $pin]]
+  }
+  set port_count [llength $port_arrivals]
+  if {$port_count == 0} {
+    fault $clock "no port register found"
+    lassign {0 0 -} port_mean port_spread port_pin
+  } else {
+    set port_mean [expr {[tcl::mathop::+ {*}[lmap entry $port_arrivals {lindex $entry 0}]] / $port_count}]
+    set offsets [lsort -real -index 0 [lmap entry $port_arrivals {
+      list [expr {abs([lindex $entry 0] - $port_mean)}] [lindex $entry 1]
+    }]]
+    lassign [lindex $offsets end] port_spread port_pin
+    if {$port_spread > $port_limit} {
+      fault $clock "port registers spread [format %.3f $port_spread] ns from their mean, over [format %.3f $port_limit] ns, at $port_pin"
+    }
+  }
+
+  puts "clock tree of $clock at the slow corner, $parasitics"
+  puts [format "  %-34s %s" "sinks" "[llength $arrivals] ([dict get $::sram_pins $clock] SRAM clock pins, [dict get $::idle_ports $clock] idle SRAM ports tied off)"]
+  puts [format "  %-34s %.3f ns at %s" "earliest arrival" $earliest $earliest_pin]
+  puts [format "  %-34s %.3f ns at %s (limit %.2f)" "insertion (latest arrival)" $latest $latest_pin $::insertion_limit]
+  puts [format "  %-34s %.3f ns (limit %.2f)" "skew over all sinks" $skew $::skew_limit]
+  puts [format "  %-34s %d, mean %.3f ns" "port registers" $port_count $port_mean]
+  puts [format "  %-34s %.3f ns at %s (limit %.3f)" "largest port offset from the mean" $port_spread $port_pin $port_limit]
+  foreach failure [dict get $::failures $clock] {
+    puts "  fault: $clock: $failure"
+  }
+  set verdict [expr {[llength [dict get $::failures $clock]] ? "FAIL" : "PASS"}]
+  puts "  $clock $verdict"
+  return $verdict
 }
 
 # RESULT
-if {$latest > $insertion_limit} {
-  lappend failures "insertion [format %.3f $latest] ns over $insertion_limit ns"
-}
-if {$skew > $skew_limit} {
-  lappend failures "skew [format %.3f $skew] ns over $skew_limit ns"
-}
-if {$port_spread > $port_limit} {
-  lappend failures "port registers spread [format %.3f $port_spread] ns from their mean, over [format %.3f $port_limit] ns"
-}
-
-puts "clock tree of dec_clk at the slow corner, $parasitics"
-puts [format "  %-34s %s" "sinks" "[llength $arrivals] ($sram_pins SRAM clock pins, $idle_ports idle SRAM ports tied off)"]
-puts [format "  %-34s %.3f ns at %s" "earliest arrival" $earliest $earliest_pin]
-puts [format "  %-34s %.3f ns at %s (limit %.2f)" "insertion (latest arrival)" $latest $latest_pin $insertion_limit]
-puts [format "  %-34s %.3f ns (limit %.2f)" "skew over all sinks" $skew $skew_limit]
-puts [format "  %-34s %d, mean %.3f ns" "port registers" $port_count $port_mean]
-puts [format "  %-34s %.3f ns (limit %.3f)" "largest port offset from the mean" $port_spread $port_limit]
-foreach failure $failures {
-  puts "  fault: $failure"
-}
-if {[llength $failures]} {
+set verdicts [lmap clock $clocks {measure $clock $parasitics}]
+if {"FAIL" in $verdicts} {
   puts "CLOCK TREE FAIL"
   exit 1
 }
