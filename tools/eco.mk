@@ -90,7 +90,7 @@ eco-own-checks: eco-layout
 eco-clock-check: eco-layout
 	$(CLOCK_CHECK_ENV) SDC_FILE=$(THRESHOLD_RESULTS)/6_final.sdc DB_FILE=$(THRESHOLD_RESULTS)/6_final.odb SPEF_FILE=$(THRESHOLD_RESULTS)/6_final.spef \
 	$(LAYPNR) -exit $(KANAB_ROOT)/flow/clock_report.tcl > $(THRESHOLD_REPORTS)/clock_check.log 2>&1; \
-	status=$$?; grep -v '^\[INFO' $(THRESHOLD_REPORTS)/clock_check.log | grep -A20 '^clock tree'; exit $$status
+	status=$$?; grep -v '^\[INFO' $(THRESHOLD_REPORTS)/clock_check.log | sed -n '/^clock tree/,$$p'; exit $$status
 
 eco-check-floorplan: eco-layout place-def
 	python3 $(KANAB_ROOT)/flow/check_floorplan.py --config $(KANAB_ROOT)/flow/config.mk \

@@ -149,8 +149,8 @@ check-floorplan: place-def
 	  --chains $(FLOW_REPORTS)/scan_chains.rpt $(CHECK_ARGS)
 
 # CLOCK TREE CHECK
-# Insertion, skew and the port registers' spread of dec_clk on the routed
-# database with its extracted parasitics, at the slow corner.
+# Insertion, skew and the port registers' spread of dec_clk and of hclk on
+# the routed database with its extracted parasitics, at the slow corner.
 CLOCK_CHECK_ENV = SLOW_LIBS="$(SKY130_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
 	RC_FILE=$(SKY130_PLATFORM)/setRC.tcl SRAM_MASTER=$(SRAM_MASTER) \
 	CLOCK_INSERTION_LIMIT=4.5 CLOCK_SKEW_LIMIT=0.6 SDC_FILE=$(FLOW_RESULTS)/6_final.sdc
@@ -166,9 +166,11 @@ power-sources: finish
 clock-check:
 	$(CLOCK_CHECK_ENV) DB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
 	$(LAYPNR) -exit $(KANAB_ROOT)/flow/clock_report.tcl > $(FLOW_REPORTS)/clock_check.log 2>&1; \
-	status=$$?; grep -v '^\[INFO' $(FLOW_REPORTS)/clock_check.log | grep -A20 '^clock tree'; exit $$status
+	status=$$?; grep -v '^\[INFO' $(FLOW_REPORTS)/clock_check.log | sed -n '/^clock tree/,$$p'; exit $$status
 
-# One SRAM clock pin taken off the tree must fail the check.
+# One SRAM clock pin taken off the tree must fail the check on dec_clk. The
+# hresp register's clock pin moved onto the hclk port's net, ahead of the
+# tree, must fail it on the hclk port registers' spread while dec_clk passes.
 clock-check-bad:
 	mkdir -p $(BUILD_DIR)/ci
 	DB_FILE=$(FLOW_RESULTS)/6_final.odb BAD_DB_FILE=$(BUILD_DIR)/ci/unclocked_sram.odb SRAM_MASTER=$(SRAM_MASTER) \
@@ -176,8 +178,20 @@ clock-check-bad:
 	if $(CLOCK_CHECK_ENV) DB_FILE=$(BUILD_DIR)/ci/unclocked_sram.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
 	  $(LAYPNR) -exit $(KANAB_ROOT)/flow/clock_report.tcl > $(BUILD_DIR)/ci/clock_check_bad.log 2>&1; then \
 	  echo "clock-check-bad: the check passed a database with an unclocked SRAM"; exit 1; fi
-	grep -h "fault:\|CLOCK TREE" $(BUILD_DIR)/ci/clock_check_bad.log
-	@echo "clock-check-bad: the check failed on its bad input, as it must"
+	grep -h "fault:\|^  dec_clk \|^  hclk \|CLOCK TREE" $(BUILD_DIR)/ci/clock_check_bad.log
+	grep -q "^  fault: dec_clk: .*/clk0 " $(BUILD_DIR)/ci/clock_check_bad.log || \
+	  { echo "clock-check-bad: no dec_clk fault for the unclocked SRAM"; exit 1; }
+	DB_FILE=$(FLOW_RESULTS)/6_final.odb BAD_DB_FILE=$(BUILD_DIR)/ci/early_hclk_port_register.odb \
+	$(LAYPNR) -exit $(KANAB_ROOT)/tests/cases/early_hclk_port_register.tcl > $(BUILD_DIR)/ci/early_hclk_port_register.log 2>&1
+	if $(CLOCK_CHECK_ENV) DB_FILE=$(BUILD_DIR)/ci/early_hclk_port_register.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
+	  $(LAYPNR) -exit $(KANAB_ROOT)/flow/clock_report.tcl > $(BUILD_DIR)/ci/clock_check_hclk_bad.log 2>&1; then \
+	  echo "clock-check-bad: the check passed a database with an hclk port register ahead of its tree"; exit 1; fi
+	grep -h "fault:\|^  dec_clk \|^  hclk \|CLOCK TREE" $(BUILD_DIR)/ci/clock_check_hclk_bad.log
+	grep -q "^  fault: hclk: port registers spread" $(BUILD_DIR)/ci/clock_check_hclk_bad.log || \
+	  { echo "clock-check-bad: no hclk port register fault for the early hclk port register"; exit 1; }
+	grep -q "^  dec_clk PASS" $(BUILD_DIR)/ci/clock_check_hclk_bad.log || \
+	  { echo "clock-check-bad: the dec_clk part failed on the hclk bad input"; exit 1; }
+	@echo "clock-check-bad: the check failed on both bad inputs, on the clock each one breaks, as it must"
 
 # The hand-off views have their own include.
 include $(KANAB_ROOT)/tools/views.mk
