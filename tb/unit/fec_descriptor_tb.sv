@@ -122,10 +122,10 @@ module fec_descriptor_tb;
 
     // Noisy codewords and pure noise
     for (int t = 0; t < 200; t++) begin
-      int f = $urandom_range(1, 27);
-      int level = $urandom_range(0, 20);
+      automatic int f = $urandom_range(1, 27);
+      automatic int level = $urandom_range(0, 20);
       for (int i = 0; i < 64; i++) begin
-        int v = codeword_sign(f, i) * level + $signed($urandom_range(0, 40)) - 20;
+        automatic int v = codeword_sign(f, i) * level + $signed($urandom_range(0, 40)) - 20;
         values[i] = v > 31 ? 31 : (v < -32 ? -32 : v);
       end
       expect_decision(values, $sformatf("noisy format %0d level %0d", f, level));
@@ -147,8 +147,8 @@ module fec_descriptor_tb;
 
     // Ties keep the lower format
     for (int t = 0; t < 20; t++) begin
-      int f = $urandom_range(1, 26);
-      int g = $urandom_range(f + 1, 27);
+      automatic int f = $urandom_range(1, 26);
+      automatic int g = $urandom_range(f + 1, 27);
       for (int i = 0; i < 64; i++) values[i] = 8 * (codeword_sign(f, i) + codeword_sign(g, i));
       expect_decision(values, $sformatf("tie %0d and %0d", f, g));
     end
