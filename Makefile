@@ -9,6 +9,7 @@ export BUILD_DIR NUM_CORES
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/unit.mk
 
 .PHONY: all model bench function early layout-checks check-floorplan-bad ci signoff own-checks clean
 
