@@ -160,3 +160,33 @@ unit-bad: $(UNIT_CORE_CASES)/written
 	  +case0=$(UNIT_CORE_CASES)/o1 +case1=$(UNIT_CORE_CASES)/o2 +case2=$(UNIT_CORE_CASES)/o3 +case3=$(UNIT_CORE_CASES)/o4,^PASS fec_core_tb: 4 frames)
 	$(call unit_bad,cfg_cross_acknowledge_reset_0,$(UNIT_RTL)/fec_cfg_cross.sv,s/1\x27b1/1\x27b0/ if /RESET_VALUE \(1\x27b1\)/ && $$seen++ == 1,left its reset value while the bus was in reset,$(SKY130_RTL),$(UNIT_TB)/fec_cfg_cross_tb.sv,fec_cfg_cross_tb,$(UNIT_PASS))
 	@echo "unit-bad: every bench failed on its bad input, as it must"
+
+# RELEASE 1.2
+# The register, descriptor and loader benches as eco/threshold_unit.patch
+# leaves them, on the patched copy's RTL.
+ECO_UNIT_BENCHES = eco-unit-regs eco-unit-descriptor eco-unit-loader
+ECO_UNIT_TB = $(THRESHOLD_SRC)/tb/unit
+
+.PHONY: eco-unit $(ECO_UNIT_BENCHES) eco-unit-bad
+eco-unit: eco-source
+	status=0; \
+	for target in $(ECO_UNIT_BENCHES); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
+
+eco-unit-regs: eco-source
+	$(call unit_bench,regs,$(THRESHOLD_SKY130_RTL),$(ECO_UNIT_TB),$(UNIT_DIR)/eco_regs.log)
+
+eco-unit-descriptor: eco-source
+	$(call unit_bench,descriptor,$(THRESHOLD_SKY130_RTL),$(ECO_UNIT_TB),$(UNIT_DIR)/eco_descriptor.log)
+
+eco-unit-loader: eco-source
+	$(call unit_bench,loader,$(THRESHOLD_SKY130_RTL),$(ECO_UNIT_TB),$(UNIT_DIR)/eco_loader.log)
+
+ECO_UNIT_RTL = $(THRESHOLD_SRC)/rtl
+
+eco-unit-bad: eco-source
+	$(call unit_bad,eco_regs_saturate_4094,$(ECO_UNIT_RTL)/fec_regs.sv,s/12\x27d4095 :/12\x27d4094 :/,DESC_THRESHOLD bit 12: read 00000ffe,$(THRESHOLD_SKY130_RTL),$(ECO_UNIT_TB)/fec_regs_tb.sv,fec_regs_tb,$(UNIT_PASS))
+	$(call unit_bad,eco_descriptor_equal_corrupt,$(ECO_UNIT_RTL)/fec_descriptor.sv,s/best_score < \$$signed/best_score <= \$$signed/,score [0-9]+ at the threshold: format 0 corrupt 1,$(THRESHOLD_SKY130_RTL),$(ECO_UNIT_TB)/fec_descriptor_tb.sv,fec_descriptor_tb,$(UNIT_PASS))
+	$(call unit_bad,eco_loader_threshold_384,$(ECO_UNIT_RTL)/fec_descriptor.sv,s/\$$signed\(\{1\x27b0. desc_threshold\}\)/13\x27sd384/,watchdog: loader state .* handoff expected 1,$(THRESHOLD_SKY130_RTL),$(ECO_UNIT_TB)/fec_loader_tb.sv,fec_loader_tb,$(UNIT_PASS))
+	@echo "eco-unit-bad: every bench failed on its bad input, as it must"
