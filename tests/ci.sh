@@ -1,16 +1,13 @@
 #!/usr/bin/env bash
-# Runs every CI step in order, prints each result, and exits non-zero if one failed.
+# Runs every CI step, prints each result, and exits non-zero if one failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD_DIR="${BUILD_DIR:-$PWD/build}"
 LOG_DIR="$BUILD_DIR/ci"
+RESULTS="$LOG_DIR/results.txt"
 mkdir -p "$LOG_DIR"
-
-passed=0
-failed=0
-open=0
-failures=()
+rm -f "$RESULTS"
 
 # A step whose name stands as a key in signoff/pending is a listed miss: its
 # failure is shown as OPEN, and a pass fails the step until the row goes.
@@ -18,29 +15,39 @@ listed() {
   grep -q "^$1[[:space:]]" signoff/pending 2> /dev/null
 }
 
+# Steps of different lanes run at the same time, so each result is written
+# whole, in one line of the results file and one block on the output.
 step() {
   local name="$1"
   shift
   local started=$SECONDS
+  local verdict lines message
   if "$@" > "$LOG_DIR/$name.log" 2>&1; then
     if listed "$name"; then
-      failed=$((failed + 1))
-      failures+=("$name")
-      echo "FAIL  $name ($((SECONDS - started)) s): it passes, so its row in signoff/pending must go"
+      verdict=FAIL
+      message="it passes, so its row in signoff/pending must go"
+      lines=0
     else
-      passed=$((passed + 1))
-      echo "PASS  $name ($((SECONDS - started)) s)"
+      verdict=PASS
+      message=""
+      lines=0
     fi
   elif listed "$name"; then
-    open=$((open + 1))
-    echo "OPEN  $name ($((SECONDS - started)) s), listed in signoff/pending, last lines of $LOG_DIR/$name.log:"
-    tail -n 12 "$LOG_DIR/$name.log" | sed 's/^/      /'
+    verdict=OPEN
+    message="listed in signoff/pending, last lines of $LOG_DIR/$name.log:"
+    lines=12
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - started)) s), last lines of $LOG_DIR/$name.log:"
-    tail -n 25 "$LOG_DIR/$name.log" | sed 's/^/      /'
+    verdict=FAIL
+    message="last lines of $LOG_DIR/$name.log:"
+    lines=25
   fi
+  local block="$LOG_DIR/$name.result"
+  {
+    echo "$verdict  $name ($((SECONDS - started)) s)${message:+, $message}"
+    [ "$lines" -eq 0 ] || tail -n "$lines" "$LOG_DIR/$name.log" | sed 's/^/      /'
+  } > "$block"
+  cat "$block"
+  echo "$verdict $name" >> "$RESULTS"
 }
 
 # A verdict line other than PASS, OPEN or PARTIAL fails the step.
@@ -53,43 +60,77 @@ signoff_step() {
   grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log" && [ "$status" -eq 0 ]
 }
 
-# SIGN-OFF OF THE SOURCES
-step function signoff_step "$LOG_DIR/function.out" make --no-print-directory function
+# SOURCES AND BENCHES
+# Sign-off of the sources, release 1.2's patched copy, its threshold mutants
+# and the unit benches of both releases. The patched copy is made once, ahead of both lanes,
+# because each lane reads it.
+source_lane() {
+  step function signoff_step "$LOG_DIR/function.out" make --no-print-directory function
+  step eco_bench signoff_step "$LOG_DIR/eco_bench.out" make --no-print-directory eco-bench
+  step eco_threshold_mutants make --no-print-directory eco-threshold-mutants
+  step eco_threshold_mutants_bad_input make --no-print-directory eco-threshold-mutants-bad
 
-# RELEASE 1.2 SOURCES: THE PATCHED COPY'S LOCK, DESIGN AND BENCH
-step eco_bench signoff_step "$LOG_DIR/eco_bench.out" make --no-print-directory eco-bench
-step eco_threshold_mutants make --no-print-directory eco-threshold-mutants
-step eco_threshold_mutants_bad_input make --no-print-directory eco-threshold-mutants-bad
+  step unit_descriptor make --no-print-directory unit-descriptor
+  step unit_regs make --no-print-directory unit-regs
+  step unit_loader make --no-print-directory unit-loader
+  step unit_out_packer make --no-print-directory unit-out-packer
+  step unit_core make --no-print-directory unit-core
+  step unit_cfg_cross make --no-print-directory unit-cfg-cross
+  step unit_bad_input make --no-print-directory unit-bad
+  step eco_unit_regs make --no-print-directory eco-unit-regs
+  step eco_unit_descriptor make --no-print-directory eco-unit-descriptor
+  step eco_unit_loader make --no-print-directory eco-unit-loader
+  step eco_unit_bad_input make --no-print-directory eco-unit-bad
+}
 
-# SYNTHESIS AND LAYOUT AT FULL SIZE
-step synth make --no-print-directory synth
-step place make --no-print-directory place-def
-step early signoff_step "$LOG_DIR/early.out" make --no-print-directory early
-step route make --no-print-directory finish
-step layout signoff_step "$LOG_DIR/layout.out" make --no-print-directory layout-checks
+# LAYOUT AT FULL SIZE
+# Synthesis, layout, equivalence, the own checks of the routed layout and the
+# ECO on it. The layout's sign-off checks run beside the rest once routing
+# is done.
+layout_checks_lane() {
+  step layout signoff_step "$LOG_DIR/layout.out" make --no-print-directory layout-checks
+}
 
-# EQUIVALENCE OF THE LAST NETLIST AND THE RTL
-step equivalence make --no-print-directory equivalence
-step equivalence_bad_input make --no-print-directory equivalence-bad-output
+layout_lane() {
+  step synth make --no-print-directory synth
+  step place make --no-print-directory place-def
+  step early signoff_step "$LOG_DIR/early.out" make --no-print-directory early
+  step route make --no-print-directory finish
+  grep -q "^PASS route$" "$RESULTS" || return
 
-# CLOCK TREE
-step clock_tree make --no-print-directory clock-check
-step clock_tree_bad_input make --no-print-directory clock-check-bad
+  layout_checks_lane &
+  local checks=$!
 
-# PORT RESULT, IHP REFERENCE AGAINST SKY130
-step port_result make --no-print-directory port-result
+  step equivalence make --no-print-directory equivalence
+  step equivalence_bad_input make --no-print-directory equivalence-bad-output
+  step clock_tree make --no-print-directory clock-check
+  step clock_tree_bad_input make --no-print-directory clock-check-bad
+  step port_result make --no-print-directory port-result
+  step floorplan make --no-print-directory check-floorplan
+  step floorplan_bad_input make --no-print-directory check-floorplan-bad
 
-# FLOORPLAN AND SCAN TARGETS
-step floorplan make --no-print-directory check-floorplan
-step floorplan_bad_input make --no-print-directory check-floorplan-bad
+  step eco_layout make --no-print-directory eco-layout
+  step eco_layout_checks signoff_step "$LOG_DIR/eco_layout_checks.out" make --no-print-directory eco-layout-checks
+  step eco_clock_tree make --no-print-directory eco-clock-check
+  step eco_floorplan make --no-print-directory eco-check-floorplan
+  step eco_floorplan_bad_input make --no-print-directory eco-check-floorplan-bad
+  wait "$checks"
+}
 
-# RELEASE 1.2: THE ECO ON RELEASE 1.1'S ROUTED DATABASE
-step eco_layout make --no-print-directory eco-layout
-step eco_layout_checks signoff_step "$LOG_DIR/eco_layout_checks.out" make --no-print-directory eco-layout-checks
-step eco_clock_tree make --no-print-directory eco-clock-check
-step eco_floorplan make --no-print-directory eco-check-floorplan
-step eco_floorplan_bad_input make --no-print-directory eco-check-floorplan-bad
+started=$SECONDS
+step eco_source make --no-print-directory eco-source
+source_lane &
+sources=$!
+layout_lane
+wait "$sources"
 
+passed=$(grep -c "^PASS " "$RESULTS")
+failed=$(grep -c "^FAIL " "$RESULTS")
+open=$(grep -c "^OPEN " "$RESULTS")
 [ "$open" -eq 0 ] || echo "$open open, listed in signoff/pending"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, in $((SECONDS - started)) s"
+if ! grep -q "^PASS route$" "$RESULTS"; then
+  echo "FAIL  the steps after routing did not run, because routing failed"
+  exit 1
+fi
 [ "$failed" -eq 0 ]
