@@ -267,11 +267,24 @@ insertion.
 The channel banks' unused port 1 has its clock tied low with its select held
 inactive, so those six pins are not on the tree.
 
-``flow/clock_report.tcl`` (``make clock-check``) reads the routed database
-with its extracted parasitics at the slow corner and measures the arrival at
-every ``dec_clk`` register and SRAM clock pin, and the offset of each port
-register from the port registers' mean. It fails on an unclocked sink, and
-on a tied SRAM clock pin whose port select is not tied inactive.
+``flow/clock_report.tcl`` (``make clock-check``, and ``make
+eco-clock-check`` for release 1.2) reads the routed database with its
+extracted parasitics at the slow corner. For ``dec_clk`` and for ``hclk`` it
+measures the arrival at every register clock pin, and for ``dec_clk`` at
+every SRAM clock pin, against the insertion and skew targets, and the offset
+of each port register from the port registers' mean against 2% of the
+clock's period (0.2 ns and 0.5 ns). The ``dec_clk`` port registers are those
+behind the ``dmd_*`` and ``fs_*`` port buffers. The ``hclk`` port registers
+are every register on a timed path from an AHB input or to ``hrdata``,
+``hreadyout``, ``hresp`` or ``irq``, through any logic: the address-phase
+registers, ``hreadyout``, the fields written from ``hwdata`` and the output
+flops. Each clock passes or fails on its own. The check fails on an
+unclocked sink, on a clock with no sink or no port register, and on a tied
+SRAM clock pin whose port select is not tied inactive. ``make
+clock-check-bad`` runs it on two bad inputs: a copy with one SRAM clock pin
+cut must fail on ``dec_clk``, and a copy with the ``hresp`` register clocked
+from the ``hclk`` port, ahead of the tree, must fail on the ``hclk`` port
+registers (0.796 ns from their mean) while ``dec_clk`` passes.
 
 .. list-table::
    :header-rows: 1
@@ -288,12 +301,22 @@ on a tied SRAM clock pin whose port select is not tied inactive.
      - 0.6 ns
      - 0.448 ns (25,339 sinks)
      - 0.352 ns (25,339 sinks)
-   * - port registers from their mean arrival
+   * - ``dec_clk`` port registers from their mean arrival
      - 0.2 ns (2% of the period)
      - 0.177 ns (68)
      - 0.026 ns (86)
+   * - ``hclk`` insertion and skew
+     - 4.5 ns, 0.6 ns
+     - not measured
+     - 0.931 ns, 0.013 ns (217 sinks)
+   * - ``hclk`` port registers from their mean
+     - 0.5 ns
+     - not measured
+     - 0.006 ns (61 registers)
 
-The latest sinks are lane registers behind their clock gates
+The ``hclk`` figures of release 1.1 were first measured at commit 14cbc4c,
+on the layout that run 13 rebuilt bit for bit. The latest sinks are lane
+registers behind their clock gates
 (``u_core.g_lane[3].u_lane.u_outer.g_step[1].c1_label00[7]``), the earliest
 are CB3's read registers on the free clock, which stand in the channel
 beside their pins. Nine sinks in ten arrive between 3.90 and 4.00 ns. This
