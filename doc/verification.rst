@@ -509,6 +509,66 @@ puts them between 24,141 (formats 1 and 2) and 34,794 (format 7).
 The twelve runs took 9.5 s of simulation together in Verilator, of which
 3.8 s were the ``formats`` run and 2.7 s the ``frames`` run.
 
+Unit benches
+------------
+
+The benches in ``tb/unit`` drive one unit through its own ports and check
+what the top-level testbench can't reach from the block's pins. ``make unit``
+runs the six of them on release 1.1's RTL and ``make eco-unit`` runs the
+register, descriptor and loader benches on release 1.2's patched copy
+(``eco/threshold_unit.patch``). Each has a target of its own and a CI step.
+A run passes only if the simulator exits 0, the bench prints its pass line
+and no error line appears. ``make unit-bad`` and ``make eco-unit-bad`` run
+each bench on a copy of one RTL file with a one-line edit, and every one of
+them must fail with its expected message. None of the benches only repeats
+the top-level bench, so none was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - checks beyond the top-level bench
+     - figures at 8708c46, seed 1
+   * - ``fec_descriptor_tb``
+     - 347 random, clean, tied and extreme descriptors and overrides 0 to 31
+       against the correlation formula. In release 1.2 also thresholds at
+       and one above the best score, 0, 2,016, 2,017, 2,048 and 4,095, and a
+       change during the correlation
+     - decision 222 cycles after the eighth beat (587 trials in release 1.2)
+   * - ``fec_regs_tb``
+     - the decoder's copies in every cycle for mixed values, copy latencies,
+       resets at 48 offsets. In release 1.2 also each ``DESC_THRESHOLD``
+       bit, saturation and the copy while the bus is held in reset
+     - settings copy 130.8 ns, counter copy 299.2 ns (bench limit 450 ns)
+   * - ``fec_loader_tb``
+     - channel words bit for bit after saturation, the ``dmd_ready`` rules,
+       cuts while a decision is pending
+     - 17 frames taken (18 in release 1.2), 10% of cycles gated
+   * - ``fec_out_packer_tb``
+     - reads only in their slots and after their window, every format under
+       random slots and stalls
+     - 97 frames
+   * - ``fec_core_tb``
+     - the extrinsic banks after every pass against the model, outer passes
+       on random saturated a-priori values
+     - frame cycles 5,563 (format 2, limit 2) to 36,135 (format 11, limit 8)
+   * - ``fec_cfg_cross_tb``
+     - the settings copy behind the decoder reset synchronizer, at random
+       periods (``Th/Td`` from 0.5 to 40) and phases: the time from the rise
+       of ``dec_rst_n`` to the programmed value against the zero-delay bound
+       max(2 Td, 2 Th - tlow) + 6 Td + 2 Th of the plan, and with the bus
+       held in reset the reset values until ``hresetn`` rises and the
+       register value within max(2 Th, 2 Td - g) + 6 Td + 2 Th after it,
+       where g is the time from the rise of ``dec_rst_n`` to that of
+       ``hresetn``
+     - 21,000 trials with the bus running and 5,000 with it held in reset,
+       every one within its bound. 120.0 ns at 10 ns and 25 ns (bound
+       130 ns), the worst 151.4 Td at ``Th/Td`` = 39, the least margin
+       0.09 Td
+
+``make unit`` took 18 s and ``make eco-unit`` 1 s (8708c46). The core
+bench's cases are written from the model into ``build/unit`` on each run.
+
 Coverage
 --------
 
