@@ -118,6 +118,38 @@ eco-threshold-mutants-bad: eco-source
 	grep "^comment_only *survived" $(SIGNOFF_OUT)/eco-threshold-mutants-bad.log
 	@echo "eco-threshold-mutants-bad: the run failed on its bad input, as it must"
 
+# LANE MUTANT PROOFS
+# Mutants 23 and 103 of the ECO's second mutant draw (seed 2) sit in the outer
+# engine, whose RTL both releases share. Each is proved to change no word that
+# the lane writes, against the original engine, under the sequencer's
+# guarantees (tests/mutants/outer_engine_env.sv), by k-induction from any
+# power-up state common to both. Mutant 103 needs 9 steps, for the backward
+# pipeline to refill after an outer pass starts.
+LANE_MUTANTS = $(BUILD_DIR)/lane_mutants
+SBY ?= sby
+
+lane_mutant_proof = mkdir -p $(LANE_MUTANTS)/$(1) && \
+	python3 tests/mutants/edit_engine.py rtl/fec_outer_engine.sv $(1) $(LANE_MUTANTS)/$(1)/outer_mutant.sv && \
+	sed -e 's|@ROOT@|$(CURDIR)|g' -e 's|@WORK@|$(LANE_MUTANTS)/$(1)|' -e 's|@LEMMAS@|$(2)|g' -e 's|@FRAME@|$(3)|' -e 's|@DEPTH@|$(4)|' \
+	  tests/mutants/proof.sby.in > $(LANE_MUTANTS)/$(1)/proof.sby && \
+	$(SBY) -f $(LANE_MUTANTS)/$(1)/proof.sby -d $(LANE_MUTANTS)/$(1)/run > $(LANE_MUTANTS)/$(1)/proof.log 2>&1
+
+.PHONY: lane-mutant-proofs lane-mutant-proofs-bad
+lane-mutant-proofs:
+	status=0; \
+	$(call lane_mutant_proof,23,23,1,4) || status=1; tail -n 1 $(LANE_MUTANTS)/23/proof.log; \
+	$(call lane_mutant_proof,103,103,0,9) || status=1; tail -n 1 $(LANE_MUTANTS)/103/proof.log; \
+	exit $$status
+
+# Each bad input changes a word that the lane writes, and its proof must end
+# in a counterexample (exit 2), not pass or stop on an error.
+lane-mutant-proofs-bad:
+	$(call lane_mutant_proof,bad23,23,1,4); test $$? -eq 2
+	grep "DONE (FAIL" $(LANE_MUTANTS)/bad23/proof.log
+	$(call lane_mutant_proof,bad103,103,0,9); test $$? -eq 2
+	grep "DONE (FAIL" $(LANE_MUTANTS)/bad103/proof.log
+	@echo "lane-mutant-proofs-bad: both proofs failed on their bad inputs, as they must"
+
 # ECO LAYOUT CHECKS
 # The ECO's frozen table and targets, with the bench and placement checks
 # that measure the locked goals' figures.
