@@ -61,14 +61,16 @@ signoff_step() {
 }
 
 # SOURCES AND BENCHES
-# Sign-off of the sources, release 1.2's patched copy, its threshold mutants
-# and the unit benches of both releases. The patched copy is made once, ahead of both lanes,
+# Sign-off of the sources, release 1.2's patched copy, its threshold mutants,
+# the proofs of two lane mutants and the unit benches of both releases. The patched copy is made once, ahead of both lanes,
 # because each lane reads it.
 source_lane() {
   step function signoff_step "$LOG_DIR/function.out" make --no-print-directory function
   step eco_bench signoff_step "$LOG_DIR/eco_bench.out" make --no-print-directory eco-bench
   step eco_threshold_mutants make --no-print-directory eco-threshold-mutants
   step eco_threshold_mutants_bad_input make --no-print-directory eco-threshold-mutants-bad
+  step lane_mutant_proofs make --no-print-directory lane-mutant-proofs
+  step lane_mutant_proofs_bad_input make --no-print-directory lane-mutant-proofs-bad
 
   step unit_descriptor make --no-print-directory unit-descriptor
   step unit_regs make --no-print-directory unit-regs
