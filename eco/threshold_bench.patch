@@ -512,10 +512,53 @@ diff -ruN a/tb/kanab_fec_tb.sv b/tb/kanab_fec_tb.sv
    endtask
  
    // RESET TESTS
-@@ -1603,8 +1905,39 @@
+@@ -1603,8 +1905,89 @@
      dec_rst_n = 1'b1;
    endtask
  
++  // The frame offered across a decoder reset must be taken from the first
++  // edge after the release at which dmd_ready is high, one beat at every
++  // edge, so that its decision comes as early as the design allows.
++  bit reset_figure_printed = 1'b0;
++
++  task automatic watch_first_frame(int id);
++    int edges = 1;
++    longint ready_cycle;
++
++    // The release is found at the edges. With a wait on dec_rst_n here, the
++    // design in Verilator missed the pin's fall and kept dmd_ready high.
++    do @(posedge dec_clk); while (!dec_rst_n);
++    while (!dmd_ready && edges < 100) begin
++      @(posedge dec_clk);
++      edges++;
++    end
++    ready_cycle = cycle;
++    if (!dmd_ready) begin
++      fail($sformatf("dmd_ready still low %0d edges after dec_rst_n rose", edges));
++      return;
++    end
++    if (!dmd_valid || !dmd_sof) begin
++      fail($sformatf("no dmd_sof offered at the first edge with dmd_ready high after dec_rst_n rose"));
++    end
++    for (int beat = 1; beat < frames[id].beats; beat++) begin
++      @(posedge dec_clk);
++      if (!(dmd_valid && dmd_ready)) begin
++        fail($sformatf("beat %0d of frame %0d not taken %0d edges after its first (dmd_valid %b, dmd_ready %b)",
++                       beat, id, beat, dmd_valid, dmd_ready));
++        return;
++      end
++    end
++    @(posedge dec_clk);
++    if (frames[id].first_cycle != ready_cycle || frames[id].beats_taken != frames[id].beats) begin
++      fail($sformatf("frame %0d: first beat at cycle %0d and %0d of %0d beats taken, dmd_ready first high at cycle %0d",
++                     id, frames[id].first_cycle, frames[id].beats_taken, frames[id].beats, ready_cycle));
++    end
++    if (!reset_figure_printed) $display("FIGURE reset_to_first_beat_cycles %0d", edges);
++    reset_figure_printed = 1'b1;
++    $display("INFO frame %0d: first beat taken at edge %0d after dec_rst_n rose, %0d beats back to back",
++             id, edges, frames[id].beats);
++  endtask
++
 +  // Decoder reset with a case offered from before the release and a
 +  // transfer whose address phase is on the first hclk edge after it. A
 +  // threshold write there applies to the case.
@@ -524,6 +567,12 @@ diff -ruN a/tb/kanab_fec_tb.sv b/tb/kanab_fec_tb.sv
 +    @(posedge dec_clk);
 +    #(dec_period_ns * random_fraction());
 +    dec_rst_n = 1'b0;
++
++    // From a quiet state every counter that is not 0 sets its status bit
++    if (done_count != 0) status_done_seen = -1;
++    if (expect_dropped != 0) status_dropped_seen = -1;
++    if (expect_desc_errors != 0) status_desc_seen = -1;
++    if (expect_partial != 0) status_partial_seen = -1;
 +    decoder_reset_bookkeeping();
 +    source_gap_percent = 0;
 +    sink_ready_percent = 100;
@@ -542,6 +591,7 @@ diff -ruN a/tb/kanab_fec_tb.sv b/tb/kanab_fec_tb.sv
 +        bus_ops.push_back(op);
 +        bus_run();
 +      end
++      watch_first_frame(id);
 +    join
 +  endtask
 +
@@ -552,7 +602,7 @@ diff -ruN a/tb/kanab_fec_tb.sv b/tb/kanab_fec_tb.sv
      logic [31:0] value;
      allow_cycles(200_000);
      set_limit(1);
-@@ -1639,11 +1972,60 @@
+@@ -1639,11 +2022,76 @@
      check_decision(id);
      wait_quiet();
      check_counters("after a quiet decoder reset and one frame");
@@ -577,6 +627,22 @@ diff -ruN a/tb/kanab_fec_tb.sv b/tb/kanab_fec_tb.sv
 +    pulse_decoder_reset_with_access(number, bus_op(1'b1, REG_DESC_THRESHOLD, 32'(case_score(number))), id);
 +    check_frame_quiet(id, "decoder reset with a threshold write on the first edge after it");
 +    bus_expect(REG_DESC_THRESHOLD, 32'(case_score(number)), "DESC_THRESHOLD after a decoder reset");
++
++    // A case below 384 with the threshold programmed at its correlation and
++    // the limit at 1. The decoder restarts at 384, which would make it
++    // corrupt, and at limit 8, which LAST_FORMAT would show.
++    number = find_special(OUTCOME_DESC_ERROR, 1'b0, THRESHOLD_RESET - 1);
++    set_threshold(case_score(number));
++    pulse_decoder_reset_with_access(number, bus_op(1'b0, REG_CTRL), id);
++    if (bus_results.size() != 1 || bus_results[0] !== 32'(current_limit)) begin
++      fail($sformatf("CTRL read on the first edge after a decoder reset returned %h, expected %h",
++                     bus_results.size() > 0 ? bus_results[0] : 32'hDEAD_BEEF, current_limit));
++    end
++    if (frames[id].kind != KIND_DECODED || current_limit == 8) begin
++      fail($sformatf("case %0d at threshold %0d and limit %0d is not a decoded frame at a limit other than 8",
++                     number, current_threshold, current_limit));
++    end
++    check_frame_quiet(id, "decoder reset with the threshold at a correlation below 384");
 +    set_threshold(THRESHOLD_RESET);
 +  endtask
 +
@@ -613,7 +679,7 @@ diff -ruN a/tb/kanab_fec_tb.sv b/tb/kanab_fec_tb.sv
      logic [31:0] value;
      allow_cycles(150_000);
      set_limit(1);
-@@ -1726,6 +2108,24 @@
+@@ -1726,6 +2174,26 @@
      first = queue_dropped(23);
      check_decision(first);
      check_status("after the last bus reset");
@@ -635,10 +701,103 @@ diff -ruN a/tb/kanab_fec_tb.sv b/tb/kanab_fec_tb.sv
 +    check_frame_quiet(first, "probe after a bus reset with the threshold above its correlation");
 +    pulse_bus_reset_with_access(0, bus_op(1'b1, REG_DESC_THRESHOLD, 32'(above)), first);
 +    check_frame_quiet(first, "probe after a bus reset with a threshold write on the first edge");
++
++    test_dec_reset_bus_held();
    endtask
  
    task automatic test_both_resets();
-@@ -1832,6 +2232,132 @@
+@@ -1770,6 +2238,90 @@
+     end
+   endtask
+ 
++  // DECODER RESET WHILE THE BUS IS IN RESET
++  // With hresetn low the settings copy cannot run, so after a decoder reset
++  // the decoder holds the copy's reset values (limit 8, no override,
++  // threshold 384) until the bus is released. Before the bus reset the
++  // decoder is given a limit of 2, a threshold of 383 and an override, so
++  // that a frame judged with any of them shows at the ports.
++  localparam int HELD_LIMIT = 2;
++  localparam logic [31:0] HELD_OVERRIDE = 32'h10D;
++
++  task automatic test_dec_reset_bus_held();
++    int below = find_special(OUTCOME_DESC_ERROR, 1'b0, THRESHOLD_RESET - 1);
++    int exact = find_special(OUTCOME_DECODED, 1'b0, THRESHOLD_RESET);
++    int distinct = find_distinct_case(1);
++    int id;
++    int decoded [$];
++    bit same = 1'b1;
++    allow_cycles(150_000);
++    sink_ready_percent = 100;
++
++    // The limit must show in the words of the third frame
++    for (int word = 0; word < case_words(distinct); word++) begin
++      if (case_word_memory[case_word_base(distinct, HELD_LIMIT) + word]
++          !== case_word_memory[case_word_base(distinct, 8) + word]) same = 1'b0;
++    end
++    if (same) fail($sformatf("case %0d has the same words at limits %0d and 8", distinct, HELD_LIMIT));
++
++    // Settings that differ from the reset values, seen on one frame
++    set_limit(HELD_LIMIT);
++    set_threshold(case_score(below));
++    id = queue_case(below);
++    if (frames[id].kind != KIND_DECODED) fail($sformatf("case %0d is not decoded at threshold %0d", below,
++                                                         current_threshold));
++    check_frame_quiet(id, "before the bus reset");
++    set_override(HELD_OVERRIDE);
++
++    // Bus reset held, hclk running
++    @(posedge hclk);
++    hresetn <= #(DRIVE_DELAY_NS) 1'b0;
++    bus_drive_idle();
++    bus_reset_bookkeeping();
++    repeat (8) @(posedge hclk);
++
++    // Decoder reset alone, then frames on the reset values
++    pulse_decoder_reset(random_fraction());
++    current_limit = 8;
++    current_override = '0;
++    current_threshold = THRESHOLD_RESET;
++    source_gap_percent = 0;
++    id = queue_case(below);
++    if (frames[id].kind != KIND_DESC_ERROR) fail($sformatf("case %0d is not corrupt at 384", below));
++    decoded.push_back(queue_case(exact));
++    decoded.push_back(queue_case(distinct));
++    foreach (decoded[i]) begin
++      if (frames[decoded[i]].kind != KIND_DECODED || frames[decoded[i]].limit != 8) begin
++        fail($sformatf("frame %0d is not decoded at limit 8", decoded[i]));
++      end
++    end
++    wait_source_idle();
++    wait_output_done();
++    wait_dec_cycles(400);
++    if (hresetn !== 1'b0) fail("hresetn rose before the frames had left");
++    $display("INFO %0d frames decoded and one corrupt descriptor while hresetn was low, %0d cycles after the decoder reset",
++             decoded.size(), cycle - frames[id].first_cycle);
++
++    // Bus released: registers at reset, copies back to the decoder's counts
++    @(posedge hclk);
++    hresetn <= #(DRIVE_DELAY_NS) 1'b1;
++    wait_copy();
++    if (irq !== 1'b0) fail("irq high after the bus reset with IRQ_ENABLE at 0");
++    bus_expect(REG_DESC_THRESHOLD, 32'(THRESHOLD_RESET), "DESC_THRESHOLD after the bus reset");
++    bus_expect(REG_CTRL, 32'h8, "CTRL after the bus reset");
++    bus_expect(REG_OVERRIDE, 32'h0, "OVERRIDE after the bus reset");
++    bus_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the bus reset");
++    check_counters("after the bus reset");
++    set_irq_enable(4'hF);
++    repeat (3) @(posedge hclk);
++    if (irq !== |status_expected()) begin
++      fail($sformatf("irq %b after IRQ_ENABLE was written, with IRQ_STATUS %h due", irq, status_expected()));
++    end
++    check_status("after the bus reset");
++    repeat (3) @(posedge hclk);
++    if (irq !== 1'b0) fail("irq high after IRQ_STATUS was read");
++  endtask
++
+   // CROSSING SWEEPS
+   // A probe is a short frame that is dropped. Its decision shows in
+   // LAST_FORMAT the format and limit that the decoder holds, and its count
+@@ -1832,6 +2384,132 @@
      end
    endtask
  
@@ -771,7 +930,7 @@ diff -ruN a/tb/kanab_fec_tb.sv b/tb/kanab_fec_tb.sv
    task automatic test_sweep_bus();
      int id;
      int copy_offset;
-@@ -1868,6 +2394,9 @@
+@@ -1868,6 +2546,9 @@
        wait_copy();
        check_counters($sformatf("bus reset %0d cycles after a probe", offset));
      end
@@ -781,3 +940,11 @@ diff -ruN a/tb/kanab_fec_tb.sv b/tb/kanab_fec_tb.sv
    endtask
  
    // RUN
+@@ -1885,6 +2566,7 @@
+       "dec_reset":   test_dec_reset();
+       "bus_reset":   test_bus_reset();
+       "both_resets": test_both_resets();
++      "dec_reset_bus_held": test_dec_reset_bus_held();
+       "sweep_dec":   test_sweep_dec();
+       "sweep_bus":   test_sweep_bus();
+       default:       fail($sformatf("unknown test %s", test_name));
