@@ -760,12 +760,26 @@ After each threshold frame the bench waits for a quiet state and then checks
      - ``DESC_THRESHOLD`` at 503 across ``dec_rst_n`` alone, case 2 offered
        from before the release and a read of the register on the first
        ``hclk`` edge after it (corrupt, so the decoder took 503 again and not
-       384); then the same with a write of 502 on that edge (decoded)
+       384); then the same with a write of 502 on that edge (decoded). Since
+       release 1.2.1 also case 19 (``S = 383``) at a threshold of 383 and
+       limit 1, which must decode, so the programmed value is seen on both
+       sides of 384. Each frame offered across the reset must be taken on
+       the first edge with ``dmd_ready`` high and at one beat an edge, and
+       the run prints ``FIGURE reset_to_first_beat_cycles``, the edges from
+       the release to the first beat (4, and 2 with ``test_mode`` high)
    * - ``test=bus_reset``
      - ``DESC_THRESHOLD`` at 1,985 across ``hresetn`` alone, with the probe
        taken on the first ``dec_clk`` edge after the release and a read on
        the first ``hclk`` edge (reads 384, probe dropped); then a write of
-       1,985 on that edge (probe corrupt)
+       1,985 on that edge (probe corrupt). Since release 1.2.1 the run ends
+       with a decoder reset while ``hresetn`` is held low: the limit, the
+       threshold (at case 19's 383) and the override are programmed first,
+       and after the decoder reset case 19 must be corrupt and a case at
+       384 and one whose words differ between the programmed limit and 8
+       must decode at limit 8, at the fastest beat rate. Once ``hresetn``
+       rises ``DESC_THRESHOLD``, ``CTRL``, ``OVERRIDE`` and ``IRQ_ENABLE``
+       must read their reset values, the counters the decoder's counts and
+       ``IRQ_STATUS`` and ``irq`` the bits of the bus reset rule
    * - ``test=sweep_bus``
      - the threshold written between 1,984 and 1,985 in both directions at
        offsets from -7 to 273 cycles after a probe's eighth beat, every 20
@@ -837,27 +851,78 @@ saturation. Mutants 0, 31 and 99 were proved equivalent and 11 and 105 set
 aside, and the six survivors (15, 18, 90, 93, 96 and 97) are the mutants of
 release 1.1 listed above, for the same reasons.
 
-A second draw (``--only lock,design,bench,mutants --seed 2``, at commit
-d7affe7 in the same working build, 7 min 23 s) caught 28 of 30 over all
-modules and 18 of 20 in control logic. It put no mutant on the threshold logic. Two of its survivors
-are in the settings copy: mutant 10 loads ``dst_data`` from ``held`` in
-every cycle instead of after the synchronized request, and mutant 94 leaves
-the bus side's first request synchronizer stage without reset, where after
-``hresetn`` it already holds the decoder's request, which that reset does not
-change. Both only move the time at which the decoder takes a new word to
-earlier within the copy latency, and ``held`` changes only after a write or
-a bus reset, so no frame sees a value before its write. The hazard of mutant
-10 is the capture of a changing word across clocks, which a zero-delay
-simulation cannot show. Its other survivors (23 and 103) are in the lanes
-and were not analysed.
+A second draw (``--only lock,design,bench,mutants --seed 2``) caught 28 of
+30 over all modules and 18 of 20 in control logic at d7affe7 and again at
+d4248c2. It put no mutant on the threshold logic. With the bench of release
+1.2.1 (3e1a003, 11 min 45 s with ``-j 4`` in the working build, beside the
+release run) the same draw caught 29 of 30 and 18 of 20, because the end of
+the ``bus_reset`` run now catches mutant 10. Its four survivors at d4248c2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - result
+   * - 10
+     - ``u_regs.u_cfg_cross`` loads ``held`` into ``dst_data`` in every
+       ``dec_clk`` cycle instead of after the synchronized request
+     - Caught since 3e1a003. While both domains run, the decoder only takes
+       each word earlier (200 of 200 writes in a simulation of the crossing
+       alone, not committed). With ``hresetn`` held low and ``dec_rst_n``
+       pulsed, the design keeps the reset values while the mutant loads the
+       settings written before the bus reset, which the end of the
+       ``bus_reset`` run programs to values that change its frames. The
+       hazard of capturing a changing word across clocks remains one that a
+       zero-delay simulation cannot show.
+   * - 94
+     - the bus side's first request synchronizer stage has no reset
+     - Survives. After ``hresetn`` the acknowledge can fall one ``hclk``
+       cycle early, so the copy runs one cycle out of step with the design:
+       in the same simulation later writes arrived earlier in 94 and later in
+       106 of 200, with the same worst case of 146 ns, inside the copy
+       latency. While ``hresetn`` is low both hold the acknowledge high, so
+       the decoder reset in that time does not show it (0 of 2,000 edges
+       differ).
+   * - 23
+     - lane 0, ``partial_held[5]`` loaded inverted, so the bit also toggles
+       on every edge that does not load it
+     - Survives, proved to change no word the lane writes. The register is
+       read only at a window's bottom pair, for slots below that pair's
+       offset, in outer passes other than the last. Bottom pairs come 16
+       edges apart, so the bit has toggled 15 times and is right again when
+       read, and the first bottom pair of a pass starts at slot 0.
+   * - 103
+     - lane 3, ``b2_valid`` not cleared by ``pass_start``
+     - Survives, proved to change no word the lane writes. The stray
+       backward step comes only when an inner pass starts, where the outer
+       engine's word is not selected, and the next outer pass clears
+       ``beta`` at its start, at least 8 edges before its first pair
+       reaches packing.
+
+``make lane-mutant-proofs`` runs each mutated outer engine beside the
+original under the sequencer's guarantees (``tests/mutants/outer_engine_env.sv``:
+mode and last pass change only with a pass start, an outer pass never
+follows an outer pass, the first edge starts an inner pass, no pair reaches
+packing in a pass's first 8 edges, bottom pairs 16 edges apart from slot 0)
+and proves by k-induction, from any power-up state common to both, that
+both write the same word in every cycle and the same window-buffer data.
+The proof uses the open formal tools, because the equivalence checker gave
+no answer on the harness against its own synthesis. At 85c97f2 both passed,
+23 at depth 4 in 60 s and 103 at depth 9 in 391 s, and ``make
+lane-mutant-proofs-bad`` ends in a counterexample on two edits that the
+banks would see. The guarantees come from reading ``fec_iter_ctrl.sv`` and
+``fec_lane.sv``. A monitor bound into the controller checked them on every
+lane-clock edge of the twelve bench runs (654,076 edges, 199 outer passes,
+no exception) in a simulation that is not committed.
 
 Neither draw put a mutant on the compare, the register, its read term or
 the copy's new bits, which the issue asks the mutant set to cover.
 ``make eco-threshold-mutants`` therefore runs sign-off's lock, design and
 bench checks of the ECO configuration on eight hand-written mutants
 (``tests/cases/threshold_mutants.json``), each in a copy of its own of the
-patched sources (``tests/threshold_mutants.py``). At e0b8dcc, in 3 min 32 s
-with four at a time:
+patched sources (``tests/threshold_mutants.py``). At 3e1a003, with four at
+a time:
 
 .. list-table::
    :header-rows: 1
@@ -867,8 +932,8 @@ with four at a time:
      - result
    * - ``compare_equal_corrupt``
      - a correlation equal to the threshold is corrupt (``<=``)
-     - caught by ``frames``, ``bus``, both ``dec_reset`` runs and
-       ``sweep_bus``
+     - caught by ``frames``, ``bus``, both ``dec_reset`` runs, ``bus_reset``
+       and ``sweep_bus``
    * - ``compare_unsigned_score``
      - the correlation compared as unsigned
      - caught by ``frames`` (the descriptor at minus the sum of all
@@ -887,19 +952,21 @@ with four at a time:
      - caught by six runs
    * - ``copy_reset_zero``
      - the decoder's copy resets to 0 in place of 384
-     - survives
+     - caught by ``bus_reset``
    * - ``write_other_address``
      - the register at 0x02C
      - caught by six runs
 
-``copy_reset_zero`` survives. After a decoder reset alone the copy is sent
-again within its latency (at most 49 ``dec_clk`` cycles), and the earliest
-descriptor decision comes 50 cycles after a frame's eighth beat, at least 57
-after its first, so while
-``hclk`` runs, as the interface requires, no run can see the copy's reset
-value. The target fails on it, and the miss stands in ``signoff/pending``
-(``eco_threshold_mutants``). ``make eco-threshold-mutants-bad`` runs a
-comment-only edit, which must survive and fail the run; it does.
+At e0b8dcc ``copy_reset_zero`` survived, and the pending row gave as the
+reason that the copy is resent before any decision can see its reset value.
+That holds only while ``hclk`` runs and the bus is out of reset. While
+``hresetn`` is held low no copy is made, so the end of the ``bus_reset`` run
+in release 1.2.1 decodes frames on the copy's reset values after a decoder
+reset, and catches it. At 3e1a003 (working build, four at a time, beside the
+release run) the target caught 8 of 8, ``copy_reset_zero`` in
+``test=bus_reset`` alone, and the pending row went. ``make
+eco-threshold-mutants-bad`` runs a comment-only edit, which must survive and
+fail the run; it does.
 
 The twelve runs simulate 1,110,815 ``dec_clk`` cycles together, against
 982,138 for the bench of release 1.1 on the same RTL. The additions are
