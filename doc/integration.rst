@@ -48,7 +48,10 @@ the chip these differ:
   the ECO's clock branch for the 12 new bus registers loads the register
   file's clock root. The ``hclk`` port registers stand within 0.127 ns of
   their mean at ss and the ``dec_clk`` ones within 0.141 ns (sign-off's
-  figures).
+  figures). The project's clock check, which measures the latest arrival at
+  ss from the port registers' own mean, gives 0.077 ns for the 73 ``hclk``
+  port registers and 0.028 ns for the 86 ``dec_clk`` ones (``make
+  eco-clock-check`` at 5587f54 on the layout of run 13).
 - Test. 25,570 flops in the same 16 chains: chain 0 holds 1,699 flops and
   chain 15 (``hclk``) 241, so a pattern takes 1,699 ``dec_clk`` cycles and
   241 ``hclk`` cycles to load. Sign-off's shift-mode setup slack is
@@ -219,7 +222,11 @@ started on the first ``hclk`` edge after its release is taken.
 
 Either reset can be applied alone. The other domain keeps running, and the
 crossings recover within the copy latency of 30 ``dec_clk`` plus 6 ``hclk``
-cycles. What the registers and counters show after each reset alone is
+cycles. In release 1.2 a frame that starts in the first cycle after
+``dec_rst_n`` rises is judged with the programmed settings as long as the
+``hclk`` period is at most 38 ``dec_clk`` periods, and while ``hresetn`` is
+held low the decoder keeps the settings it holds, the reset values after a
+decoder reset in that time (``plan.rst``, "Settings copy"). What the registers and counters show after each reset alone is
 specified in ``interface.rst``. Both resets can also be asserted together,
 each for at least its minimum. The block has no power-on reset, so both
 must be asserted after power-up. The testbench applies each reset alone in
