@@ -975,7 +975,13 @@ The twelve runs simulate 1,110,815 ``dec_clk`` cycles together, against
 (counted when the bench patch was written, on a machine that has since been
 replaced, where the twelve runs took 30.0 s of Verilator time while other runs
 shared it). Sign-off's ``rtl_simulation_s`` was 10.9 s in ``make
-eco-function`` at d7affe7, with the layout flow running beside it.
+eco-function`` at d7affe7, with the layout flow running beside it. With the additions of release 1.2.1 the twelve runs simulate 1,180,009
+cycles (``make eco-bench`` at 030af03 on the branch that became 57a1354):
+``bus_reset`` 71,449, against 13,147 before, and ``dec_reset`` 52,410
+(53,308 in test mode), against 46,963 and 47,863. The sequence at the end of
+``bus_reset`` also runs alone as ``+test=dec_reset_bus_held``, because
+sign-off allows at most twelve runs. ``make eco-function`` at the same
+commit kept 100% of lines and branches and the same six mutant survivors.
 
 In ``sweep_bus`` the new value was taken up to 211 cycles after the probe's
 eighth beat and the old one kept from 219, so the decision sits between them
