@@ -317,11 +317,78 @@ was written.
        resends the register, so a frame that starts in the first cycle after
        the reset might be judged against 384.
      - none (not a fault as planned)
-     - No change. The copy latency (30 ``dec_clk`` plus 6 ``hclk`` cycles,
-       about 45 ``dec_clk`` cycles) is far shorter than the time from a
-       frame's first beat to its decision (8 beats and about 230 cycles), and
-       the specification states this bound as for ``ITER_LIMIT``.
+     - No change. After ``dec_rst_n`` rises the copy takes the registers at
+       most max(3 Td, 3 Th - tlow) + 8 Td + 3 Th later, 19 ``dec_clk``
+       cycles at 10 ns and 25 ns, and a frame offered in the first cycle
+       after the rise is decided on the 234th ``dec_clk`` edge at the
+       earliest (``plan.rst``, "Settings copy"). Corrected in release
+       1.2.1: this row first gave the specification's bound after a write
+       (30 ``dec_clk`` plus 6 ``hclk`` cycles) as the copy latency and an
+       estimate of about 230 cycles for the decision, and the pending row
+       of the threshold mutants took the bench's 50-cycle window for the
+       earliest decision (R14).
      - The testbench's non-default threshold across each reset alone, with a
        frame and an AHB access in the first cycle after it ends
-       (``test=dec_reset``, ``test=bus_reset``), passing on the patched RTL
-       and the ECO netlist in ``runs/13``.
+       (``test=dec_reset``, ``test=bus_reset``), on the patched RTL and the
+       ECO netlist in ``runs/13`` and ``runs/14``; in release 1.2.1 the
+       frame's beats are asserted back to back from the first cycle with
+       ``dmd_ready`` high (R14).
+
+Review of release 1.2 as landed
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - R13, the plan and the interface gave a decision about 230 cycles
+       after a frame's first beat, while the pending row of the threshold
+       mutants gave the earliest decision 50 cycles after the eighth beat
+       against a copy latency of at most 49 ``dec_clk`` cycles. With the
+       second figure the margin is 8 cycles, and a faster ``dec_clk`` or a
+       slower ``hclk`` would make a frame right after a decoder reset take
+       the reset values.
+     - medium
+     - Both figures derived from the RTL in ``plan.rst`` ("Throughput",
+       "Settings copy") and stated in ``interface.rst`` (Resets). The
+       decision is registered 223 edges after the edge that accepts the
+       eighth beat, the 234th edge after the rise of ``dec_rst_n`` at the
+       earliest. The frame is judged with the programmed values when
+       max(3 Td, 3 Th - tlow) + 8 Td + 3 Th <= 232 Td, which holds for
+       ``hclk`` periods up to 38 ``dec_clk`` periods. The 50 and 49 cycles
+       were the bench's own window and allowance.
+     - ``test=dec_reset`` (patched bench): the frame offered across the
+       reset is asserted to be taken on the first edge with ``dmd_ready``
+       high, the fourth after the release (``FIGURE
+       reset_to_first_beat_cycles``), at one beat an edge, and is judged with
+       the programmed threshold on both sides of 384 (case 2 at 503,
+       corrupt, and case 19 at 383, decoded), on the patched RTL
+       (``make eco-bench``) and the ECO netlist (sign-off's gatesim) in
+       ``runs/14``. ``fec_cfg_cross_tb`` measures the copy time at random
+       periods and phases against the zero-delay bound (``make
+       unit-cfg-cross``, 21,000 trials).
+   * - R15
+     - While ``hresetn`` is low the bus side of the settings copy holds its
+       acknowledge at its reset value, so no transfer starts, and after a
+       decoder reset in that time the decoder works with the reset values.
+       The pending row said that no bench run can see the copy's reset
+       value, so a copy that reset to a threshold of 0 survived.
+     - medium
+     - No change of the design, which behaves as the interface now states
+       (Resets). A bench run decodes frames while the bus is held in reset
+       after a decoder reset alone, and ``make eco-threshold-mutants``
+       must catch all eight threshold mutants.
+     - The end of ``test=bus_reset`` (patched bench): a decoder reset while
+       ``hresetn`` is held low, then a case with ``S = 383`` (corrupt), one
+       at 384 and one whose words show limit 8 (decoded), and the registers,
+       counters, ``IRQ_STATUS`` and ``irq`` after the release, on the
+       patched RTL and the ECO netlist in ``runs/14``; ``make eco-threshold-mutants``, 8 of
+       8 caught; ``fec_cfg_cross_tb`` and the patched ``fec_regs_tb`` with
+       the bus held in reset (``make unit-cfg-cross``, ``make
+       eco-unit-regs``).

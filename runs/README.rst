@@ -177,6 +177,18 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 146,006 placed
      - 6.967 mm2 die
+   * - `14 <14_release_1_2_1.rst>`_
+     - 3e1a003 (release 1.2.1)
+     - release 1.2.1 (bench, unit benches, own checks and documents on
+       release 1.2's layouts), clean clone, ``make signoff``: SIGNOFF PASS
+       for both, both layouts equal to run 13
+     - 0.00 (worst +0.363, sign-off)
+     - 0.00
+     - +0.122 at ff (sign-off)
+     - as run 12
+     - 0
+     - 146,006 placed
+     - 6.967 mm2 die
 
 Placed hold figures are the unrepaired ones, since hold is repaired after
 the clock tree. The trial global route at commit 9198126 overflowed
@@ -287,3 +299,10 @@ Sign-off runs
      - SIGNOFF PASS, 29 checks for release 1.1 and 30 for the ECO, every own
        check passes on both layouts, 6,420 s; the ECO proved equal to the
        patched RTL (runs/13)
+   * - 3e1a003 (release 1.2.1)
+     - ``make signoff`` from a clean clone; beside it the second mutant draw
+       and the threshold mutants in the working build
+     - SIGNOFF PASS, 29 checks for release 1.1 and 30 for the ECO, every own
+       check passes on both layouts (``hclk`` included), both layouts equal
+       to run 13 by SHA-256, 6,814 s; seed 2 draw 29 of 30, threshold
+       mutants 8 of 8 (runs/14)

@@ -14,6 +14,7 @@ kanab_fec,synth_cells,88612
 kanab_fec,timed_endpoints,131664
 kanab_fec,wire_length_um,7.38613e+06
 kanab_fec_eco,bench_frame_cycles,39189
+kanab_fec_eco,bench_reset_to_first_beat_cycles,4
 kanab_fec_eco,cell_area_um2,1.69403e+06
 kanab_fec_eco,core_area_um2,6.74881e+06
 kanab_fec_eco,die_area_um2,6.96742e+06
