@@ -970,3 +970,7 @@ programmable acceptance bound (``DESC_THRESHOLD``, see "Frame handling" and
   ``held`` registers' branch starts one level above their leaf, so that the
   field registers, which are ``hclk`` port registers, stand within 2% of the
   period of the port registers' mean arrival.
+- Release 1.2.1 is commit 3e1a003. It keeps release 1.2's RTL, scripts and
+  both layouts (equal SHA-256 in ``runs/14``) and adds bench runs, unit
+  benches, proofs and own checks, with the derivation of the settings copy
+  above.
