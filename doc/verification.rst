@@ -917,8 +917,7 @@ lane-clock edge of the twelve bench runs (654,076 edges, 199 outer passes,
 no exception) in a simulation that is not committed.
 
 Neither draw put a mutant on the compare, the register, its read term or
-the copy's new bits, which the issue asks the mutant set to cover.
-``make eco-threshold-mutants`` therefore runs sign-off's lock, design and
+the copy's new bits, so ``make eco-threshold-mutants`` runs sign-off's lock, design and
 bench checks of the ECO configuration on eight hand-written mutants
 (``tests/cases/threshold_mutants.json``), each in a copy of its own of the
 patched sources (``tests/threshold_mutants.py``). At 3e1a003, with four at
