@@ -131,3 +131,15 @@ In the working build at 3e1a003, beside the release run:
 Not run in this release: ``make eco-equivalence`` and ``make eco-views``,
 whose inputs (the ECO's final netlist, the patched RTL and the layout) are
 those of run 13, where both passed.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 3e1a003, with an empty ``HOME`` and nothing
+else running on the machine, ended with exit 0 after 1,408 s: 35 steps
+passed and none was open. The layout lane took most of the time (sign-off's
+layout checks 725 s, beside the own checks), and the source lane finished
+within it (the source sign-off 347 s, the lane mutant proofs 478 s, the
+threshold mutants 211 s, the unit benches 15 s together). A first timing
+run of the same commit stopped when the disk filled with this run's clone
+and the working builds, and was not counted.
