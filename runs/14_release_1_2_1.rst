@@ -141,5 +141,6 @@ passed and none was open. The layout lane took most of the time (sign-off's
 layout checks 725 s, beside the own checks), and the source lane finished
 within it (the source sign-off 347 s, the lane mutant proofs 478 s, the
 threshold mutants 211 s, the unit benches 15 s together). A first timing
-run of the same commit stopped when the disk filled with this run's clone
-and the working builds, and was not counted.
+run of the same commit stopped when the disk filled with the release
+run's clone, an earlier trial clone and the working builds, and was not
+counted.
