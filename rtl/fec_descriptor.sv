@@ -10,6 +10,7 @@ module fec_descriptor
   input  logic [3:0]  iter_limit,
   input  logic        override_enable,
   input  logic [4:0]  override_format,
+  input  logic [11:0] desc_threshold,   // unsigned acceptance bound
   output logic        done,
   output logic [4:0]  format,
   output logic [3:0]  iterations,
@@ -17,7 +18,6 @@ module fec_descriptor
   output logic        corrupt
 );
 
-  localparam logic signed [12:0] THRESHOLD = 13'sd384;
   localparam logic [4:0] LAST_FORMAT = 5'd27;
 
   // VALUE STORE
@@ -204,7 +204,7 @@ module fec_descriptor
   logic [4:0] chosen_format;
   logic       below_threshold;
 
-  assign below_threshold = best_score < THRESHOLD;
+  assign below_threshold = best_score < $signed({1'b0, desc_threshold});
 
   always_comb begin
     chosen_format = best_format;

@@ -80,6 +80,7 @@ module kanab_fec (
   logic [3:0]  iter_limit;
   logic        override_enable;
   logic [4:0]  override_format;
+  logic [11:0] desc_threshold;
   logic        frame_done;
   logic        frame_dropped;
   logic        desc_error;
@@ -152,6 +153,7 @@ module kanab_fec (
     .iter_limit      (iter_limit),
     .override_enable (override_enable),
     .override_format (override_format),
+    .desc_threshold  (desc_threshold),
     .done            (desc_done),
     .format          (desc_format),
     .iterations      (desc_iterations),
@@ -231,6 +233,7 @@ module kanab_fec (
     .iter_limit      (iter_limit),
     .override_enable (override_enable),
     .override_format (override_format),
+    .desc_threshold  (desc_threshold),
     .frame_done      (frame_done),
     .frame_dropped   (frame_dropped),
     .desc_error      (desc_error),

@@ -75,10 +75,8 @@ what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "hsize", "hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "every access is a full word at a word address, and burst, protection, lock and the SEQ/NONSEQ distinction change nothing in this slave"
 
-[[allow]]
-what = "unread_input"
-names = ["hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "no writable register field lies in these bits of the write data"
+# DESC_THRESHOLD reads write data bits 11:0 and saturates on any of bits
+# 31:12, so no write data bit is unread.
 
 # CROSSINGS
 [[crossing]]
@@ -96,7 +94,7 @@ reason = "the decoder reset is asserted asynchronously and released through its 
 scheme = "qualified"
 from = ["u_regs.u_cfg_cross.held"]
 to = ["u_regs.u_cfg_cross.dst_data"]
-reason = "held configuration, loaded into the decoder domain only after the synchronized request shows it stable"
+reason = "held configuration, the threshold included, loaded into the decoder domain only after the synchronized request shows it stable"
 
 [[crossing]]
 scheme = "qualified"

@@ -36,6 +36,7 @@ module fec_loader_tb;
   logic [3:0]  iter_limit = 4'd8;
   logic        override_enable = 1'b0;
   logic [4:0]  override_format = '0;
+  logic [11:0] desc_threshold = 12'd384;
 
   always #5 clk = !clk;
 
@@ -54,6 +55,7 @@ module fec_loader_tb;
     .iter_limit      (iter_limit),
     .override_enable (override_enable),
     .override_format (override_format),
+    .desc_threshold  (desc_threshold),
     .done            (desc_done),
     .format          (desc_format),
     .iterations      (desc_iterations),
@@ -211,7 +213,7 @@ module fec_loader_tb;
         best_format = f;
       end
     end
-    corrupt = !override_enable && best < 384;
+    corrupt = !override_enable && best < int'(desc_threshold);
     decided = override_enable ? int'(override_format) : (corrupt ? 0 : best_format);
     if (decided >= 1 && decided <= 6) data_beats = 2025;
     if (decided >= 7 && decided <= 12) data_beats = 3038;
@@ -312,6 +314,16 @@ module fec_loader_tb;
     // The override is sampled at the decision, which comes after the beats
     repeat (300) @(negedge clk);
     override_enable = 1'b0;
+
+    // A strong descriptor rejected at 4,095, and noise accepted at 0. The
+    // threshold is sampled at the decision, so each frame waits for it.
+    desc_threshold = 12'd4095;
+    send_frame(3, 12, 60, 0);
+    repeat (300) @(negedge clk);
+    desc_threshold = 12'd0;
+    send_frame(0, 0, -1, 0);
+    repeat (300) @(negedge clk);
+    desc_threshold = 12'd384;
 
     // Counts so far
     while (expect_handoff) @(negedge clk);

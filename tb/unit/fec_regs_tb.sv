@@ -27,6 +27,7 @@ module fec_regs_tb;
   logic [3:0]  iter_limit;
   logic        override_enable;
   logic [4:0]  override_format;
+  logic [11:0] desc_threshold;
   logic        frame_done = 1'b0;
   logic        frame_dropped = 1'b0;
   logic        desc_error = 1'b0;
@@ -120,6 +121,18 @@ module fec_regs_tb;
     queue.push_back(t);
   endtask
 
+  // Every value the threshold register has held, for the crossing check
+  bit threshold_values [int] = '{384: 1'b1};
+
+  function automatic logic [11:0] threshold_stored(logic [31:0] data);
+    return data[31:12] != '0 ? 12'd4095 : data[11:0];
+  endfunction
+
+  task automatic write_threshold(logic [31:0] data);
+    threshold_values[int'(threshold_stored(data))] = 1'b1;
+    write_word(12'h028, data);
+  endtask
+
   task automatic expect_read(logic [11:0] address, logic [31:0] value, string name);
     read_word(address);
     run_queue();
@@ -177,6 +190,7 @@ module fec_regs_tb;
     if (dec_rst_n) begin
       if (!(iter_limit inside {4'd1, 4'd6, 4'd8, 4'd3, 4'd5, 4'd2})) fail($sformatf("mixed iteration limit %0d", iter_limit));
       if (!({override_enable, override_format} inside {6'h00, 6'h3F, 6'h2A, 6'h25})) fail($sformatf("mixed override %02x", {override_enable, override_format}));
+      if (!threshold_values.exists(int'(desc_threshold))) fail($sformatf("mixed threshold %0d", desc_threshold));
     end
   end
 
@@ -208,6 +222,23 @@ module fec_regs_tb;
     if ($realtime - start > worst_copy) worst_copy = $realtime - start;
   endtask
 
+  realtime worst_threshold = 0;
+
+  task automatic measure_threshold(logic [31:0] data);
+    realtime start;
+    write_threshold(data);
+    run_queue();
+    start = $realtime - HCLK_HALF;
+    while (desc_threshold != threshold_stored(data)) begin
+      @(posedge dec_clk);
+      if ($realtime - start > 2000) begin
+        fail("threshold never reached the decoder");
+        break;
+      end
+    end
+    if ($realtime - start > worst_threshold) worst_threshold = $realtime - start;
+  endtask
+
   task automatic measure_count();
     realtime start;
     logic [15:0] previous;
@@ -231,7 +262,9 @@ module fec_regs_tb;
   int seed;
   logic [31:0] values[8] = '{0, 1, 8, 9, 15, 32'h12, 32'hFFFF_FFF0, 6};
   logic [31:0] expected[8] = '{1, 1, 8, 8, 8, 2, 1, 6};
-  logic [11:0] places[7] = '{12'h000, 12'h00C, 12'h014, 12'h020, 12'h024, 12'h028, 12'h3FC};
+  logic [11:0] places[7] = '{12'h000, 12'h00C, 12'h014, 12'h020, 12'h024, 12'h02C, 12'h3FC};
+  logic [31:0] threshold_writes[12] = '{0, 1, 383, 384, 2048, 4095, 32'h0ABC, 32'h0000_1000,
+                                        32'h8000_0000, 32'hFFFF_FFFF, 32'h0001_0180, 32'hFFFF_F000};
   int coincident = 0;
   logic [31:0] status_sum;
 
@@ -273,7 +306,9 @@ module fec_regs_tb;
     expect_read(12'h008, 32'h0000_0000, "OVERRIDE");
     expect_read(12'h00C, 32'h0000_0000, "IRQ_STATUS");
     for (int a = 12'h014; a <= 12'h024; a += 4) expect_read(12'(a), 32'h0, "counter");
-    expect_read(12'h028, 32'h0, "unmapped");
+    expect_read(12'h028, 32'd384, "DESC_THRESHOLD reset value");
+    if (desc_threshold !== 12'd384) fail($sformatf("decoder threshold %0d after reset", desc_threshold));
+    expect_read(12'h02C, 32'h0, "unmapped");
     expect_read(12'hFFC, 32'h0, "unmapped");
 
     // Back-to-back writes and reads, then with IDLE between
@@ -316,6 +351,27 @@ module fec_regs_tb;
     expect_read(12'h000, 32'h4B46_4543, "ID after write");
     expect_read(12'h004, 32'h6, "CTRL after unmapped writes");
     expect_read(12'h00C, 32'h0, "IRQ_STATUS after write");
+    expect_read(12'h028, 32'd384, "DESC_THRESHOLD after unmapped writes");
+
+    // DESC_THRESHOLD: each bit alone, then values and saturating writes;
+    // any of bits 31:12 stores 4,095
+    for (int b = 0; b < 32; b++) begin
+      write_threshold(32'h1 << b);
+      run_queue();
+      expect_read(12'h028, {20'd0, threshold_stored(32'h1 << b)}, $sformatf("DESC_THRESHOLD bit %0d", b));
+    end
+    foreach (threshold_writes[i]) begin
+      write_threshold(threshold_writes[i]);
+      run_queue();
+      expect_read(12'h028, {20'd0, threshold_stored(threshold_writes[i])}, $sformatf("DESC_THRESHOLD write %08x", threshold_writes[i]));
+      expect_read(12'h02B, {20'd0, threshold_stored(threshold_writes[i])}, "DESC_THRESHOLD byte address");
+      #(copy_limit);
+      if (desc_threshold != threshold_stored(threshold_writes[i]))
+        fail($sformatf("decoder threshold %0d after a write of %08x", desc_threshold, threshold_writes[i]));
+    end
+    expect_read(12'h004, 32'h6, "CTRL after threshold writes");
+    write_threshold(32'd384);
+    run_queue();
 
     // Override fields reach the decoder
     write_word(12'h008, 32'h0000_012A);
@@ -332,11 +388,17 @@ module fec_regs_tb;
       repeat ($urandom_range(0, 7)) @(negedge hclk);
     end
     for (int t = 0; t < 20; t++) begin
+      measure_threshold(t % 2 ? 32'd0 : 32'hFFFF_FFFF);
+      repeat ($urandom_range(0, 7)) @(negedge hclk);
+    end
+    for (int t = 0; t < 20; t++) begin
       measure_count();
       repeat ($urandom_range(0, 13)) @(negedge dec_clk);
     end
     $display("FIGURE settings_copy_ns %0.1f (limit %0.1f)", worst_copy, copy_limit);
+    $display("FIGURE threshold_copy_ns %0.1f (limit %0.1f)", worst_threshold, copy_limit);
     $display("FIGURE counter_copy_ns %0.1f (limit %0.1f)", worst_count, copy_limit);
+    if (worst_threshold > copy_limit) fail("threshold copy slower than the specification");
     if (worst_copy > copy_limit) fail("settings copy slower than the specification");
     if (worst_count > copy_limit) fail("counter copy slower than the specification");
 
@@ -390,6 +452,7 @@ module fec_regs_tb;
 
     // Decoder reset alone: counters restart, status set once, settings return
     write_word(12'h004, 32'h5);
+    write_threshold(32'd2048);
     run_queue();
     #(copy_limit);
     read_word(12'h00C);
@@ -409,6 +472,7 @@ module fec_regs_tb;
     frame_done = 1'b0;
     #(copy_limit + 100);
     if (iter_limit != 4'd5) fail("settings not restored after a decoder reset");
+    if (desc_threshold != 12'd2048) fail("threshold not restored after a decoder reset");
     expect_read(12'h00C, 32'h0000_000F, "status after a decoder reset");
     expect_read(12'h00C, 32'h0, "status read twice");
     expect_read(12'h024, 32'h0, "LAST_FORMAT after a decoder reset");
@@ -426,7 +490,32 @@ module fec_regs_tb;
     join
     #(copy_limit);
     if (iter_limit != 4'd8) fail("decoder did not receive the reset value");
+    if (desc_threshold != 12'd384) fail("decoder did not receive the threshold's reset value");
     expect_read(12'h004, 32'h8, "CTRL after a bus reset");
+    expect_read(12'h028, 32'd384, "DESC_THRESHOLD after a bus reset");
+
+    // Decoder reset while the bus is held in reset: the copy keeps its reset
+    // value until the bus leaves reset, then takes a write in the first cycle
+    write_threshold(32'd1000);
+    run_queue();
+    #(copy_limit);
+    if (desc_threshold != 12'd1000) fail("threshold 1000 not copied");
+    @(posedge hclk);
+    #1 hresetn = 1'b0;
+    repeat (3) @(negedge dec_clk);
+    dec_pin_n = 1'b0;
+    repeat (4) @(negedge dec_clk);
+    dec_pin_n = 1'b1;
+    repeat (200) begin
+      @(posedge dec_clk);
+      if (desc_threshold != 12'd384 || iter_limit != 4'd8) fail("copy left its reset value while the bus was in reset");
+    end
+    @(posedge hclk);
+    #1 hresetn = 1'b1;
+    write_threshold(32'd1000);
+    run_queue();
+    #(copy_limit);
+    if (desc_threshold != 12'd1000) fail("threshold not copied after the bus left reset");
     expect_read(12'h014, {16'd0, dut.done_count}, "FRAMES_DONE after a bus reset");
 
     // Each reset alone in every cycle of a copy, with traffic on both sides
@@ -436,6 +525,7 @@ module fec_regs_tb;
           for (int w = 0; w < 6; w++) begin
             write_word(12'h004, w % 2 ? 32'h1 : 32'h6);
             write_word(12'h008, w % 2 ? 32'h13F : 32'h000);
+            write_threshold(w % 2 ? 32'd4095 : 32'd0);
           end
           run_queue();
         end
@@ -456,9 +546,11 @@ module fec_regs_tb;
       join
       write_word(12'h004, 32'h3);
       write_word(12'h008, 32'h105);
+      write_threshold(32'd2048);
       run_queue();
       #(copy_limit);
-      if (iter_limit != 4'd3 || {override_enable, override_format} != 6'h25) fail($sformatf("settings stuck after reset at offset %0d", offset));
+      if (iter_limit != 4'd3 || {override_enable, override_format} != 6'h25 || desc_threshold != 12'd2048)
+        fail($sformatf("settings stuck after reset at offset %0d", offset));
       if (dut.copy[15:0] != dut.done_count) fail($sformatf("counter copy stuck after reset at offset %0d", offset));
     end
 
