@@ -13,21 +13,26 @@ module fec_count_cross #(
   output logic [WIDTH-1:0] dst_data
 );
 
-  // The decoder loads a snapshot and raises req in the same cycle, the bus
-  // side takes the snapshot once and answers with ack, the decoder drops req
-  // and the bus side drops ack. Each side moves only on the level it sees
-  // from the other, so either side can be reset alone in any cycle and the
-  // loop restarts from idle without a mixed or lost snapshot.
+  // The decoder loads a snapshot on one edge and raises req on the next. The
+  // bus side takes the snapshot once and answers with ack, the decoder drops
+  // req and the bus side drops ack. Each side moves only on the level it
+  // sees from the other, so either side can be reset alone in any cycle and
+  // the loop restarts from idle without a mixed or lost snapshot.
 
   logic             request;
+  logic             taken;             // snapshot loaded for this loop
   logic             request_seen;      // bus domain
   logic             acknowledge;       // bus domain
   logic             acknowledge_seen;
   logic [WIDTH-1:0] held;              // decoder domain, no reset
 
   // DECODER SIDE
-  // The acknowledge synchronizer resets high, which also freezes the held
-  // snapshot while the decoder is in reset and the bus side may be taking it.
+  // The decoder reset clears the counters asynchronously, so a snapshot
+  // loaded on an edge that the reset reaches can hold a mix of old and
+  // cleared bits. req rises only on the edge after the load, which the same
+  // reset holds low, and the reset sets taken and the acknowledge
+  // synchronizer, which only stop the load. After the reset a new snapshot
+  // is loaded before req rises.
   fec_sync #(
     .RESET_VALUE (1'b1)
   ) u_acknowledge_sync (
@@ -39,19 +44,28 @@ module fec_count_cross #(
 
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
+      taken <= 1'b1;
       request <= 1'b0;
-    end else if (request == acknowledge_seen) begin
-      request <= !acknowledge_seen;
+    end else if (acknowledge_seen) begin
+      taken <= 1'b0;
+      request <= 1'b0;
+    end else if (!taken) begin
+      taken <= 1'b1;
+    end else begin
+      request <= 1'b1;
     end
   end
 
   always_ff @(posedge src_clk) begin
-    if (!request && !acknowledge_seen) begin
+    if (!acknowledge_seen && !taken) begin
       held <= src_data;
     end
   end
 
   // BUS SIDE
+  // The acknowledge resets high, so that after a bus reset the bus side takes
+  // no snapshot loaded before the reset ended: the decoder drops req, loads
+  // the current counts and asks again.
   fec_sync #(
     .RESET_VALUE (1'b0)
   ) u_request_sync (
@@ -63,7 +77,7 @@ module fec_count_cross #(
 
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
-      acknowledge <= 1'b0;
+      acknowledge <= 1'b1;
     end else begin
       acknowledge <= request_seen;
     end

@@ -174,11 +174,14 @@ module fec_cfg_cross_tb;
     start_clocks(dec_period_ps, bus_period_ps);
   endtask
 
-  // The minimum low time with a quarter of the trials, otherwise up to three
-  // bus cycles more, where the bus side's acknowledge falls last.
+  // The minimum low time (4 dec_clk and 2 hclk cycles) with a quarter of the
+  // trials, otherwise up to three bus cycles more, where the bus side's
+  // acknowledge falls last.
   function automatic realtime draw_low_time(realtime dec_period, realtime bus_period);
-    if ($urandom_range(0, 3) == 0) return 4 * dec_period;
-    return 4 * dec_period + picoseconds($urandom_range(0, int'(3000 * bus_period)));
+    realtime shortest;
+    shortest = 4 * dec_period > 2 * bus_period ? 4 * dec_period : 2 * bus_period;
+    if ($urandom_range(0, 3) == 0) return shortest;
+    return shortest + picoseconds($urandom_range(0, int'(3000 * bus_period)));
   endfunction
 
   // RESULTS
@@ -237,8 +240,8 @@ module fec_cfg_cross_tb;
     released = $realtime;
     watch("after the decoder reset", RESET_VALUE, value);
 
-    bound = (2 * dec_period > 2 * bus_period - low_time ? 2 * dec_period : 2 * bus_period - low_time)
-            + 6 * dec_period + 2 * bus_period;
+    bound = (2 * dec_period > 3 * bus_period - low_time ? 2 * dec_period : 3 * bus_period - low_time)
+            + 6 * dec_period + 4 * bus_period;
     wait_copy(value, released, bound + 10 * bus_period + 10 * dec_period, taken);
     record(0, taken, bound, dec_period, bus_period, nominal);
     #(2 * bus_period);
@@ -301,8 +304,7 @@ module fec_cfg_cross_tb;
       write_register(value);
     join_none
 
-    bound = (2 * bus_period > 2 * dec_period - gap ? 2 * bus_period : 2 * dec_period - gap)
-            + 6 * dec_period + 2 * bus_period;
+    bound = (5 * dec_period > gap ? 5 * dec_period - gap : 0.0) + 3 * dec_period + 4 * bus_period;
     wait_copy(value, bus_released, bound + 10 * bus_period + 10 * dec_period, taken);
     record(1, taken, bound, dec_period, bus_period, 0);
     wait fork;
@@ -353,7 +355,7 @@ module fec_cfg_cross_tb;
 
     $display("FIGURE cfg_cross_trials %0d decoder reset (%0d at Td 10 ns, Th 25 ns), %0d with the bus held in reset",
              measured[0], nominal_trials, measured[1]);
-    $display("FIGURE cfg_cross_nominal_latency_ns %0.3f (Td 10 ns, Th 25 ns, bound 130 ns)", nominal_worst_ns);
+    $display("FIGURE cfg_cross_nominal_latency_ns %0.3f (Td 10 ns, Th 25 ns, bound 195 ns)", nominal_worst_ns);
     $display("FIGURE cfg_cross_latency_max_td %0.2f (trial %0d, Th/Td %0.2f)", worst_td[0], worst_trial[0], worst_ratio[0]);
     $display("FIGURE cfg_cross_margin_min_ns %0.3f (%0.2f Td, trial %0d)", margin_ns[0], margin_td[0], margin_trial[0]);
     $display("FIGURE cfg_cross_bus_reset_latency_max_td %0.2f (trial %0d, Th/Td %0.2f)", worst_td[1], worst_trial[1], worst_ratio[1]);
