@@ -158,7 +158,7 @@ unit-bad: $(UNIT_CORE_CASES)/written
 	$(call unit_bad,packer_frame_step_2,$(UNIT_RTL)/fec_out_packer.sv,s/frame_number \+ 6\x27d1/frame_number + 6\x27d2/,word of frame 2 while frame 1 is open,$(SKY130_RTL),$(UNIT_TB)/fec_out_packer_tb.sv,fec_out_packer_tb,$(UNIT_PASS))
 	$(call unit_bad,core_saturate_14,$(UNIT_RTL)/fec_core_pkg.sv,s/scaled = 4\x27d15;/scaled = 4\x27d14;/,ERROR cycle [0-9]+: frame [0-9] pass [0-9]+ bank,$(SKY130_RTL),$(UNIT_TB)/fec_core_tb.sv,fec_core_tb +frames=4 \
 	  +case0=$(UNIT_CORE_CASES)/o1 +case1=$(UNIT_CORE_CASES)/o2 +case2=$(UNIT_CORE_CASES)/o3 +case3=$(UNIT_CORE_CASES)/o4,^PASS fec_core_tb: 4 frames)
-	$(call unit_bad,cfg_cross_acknowledge_reset_0,$(UNIT_RTL)/fec_cfg_cross.sv,s/1\x27b1/1\x27b0/ if /RESET_VALUE \(1\x27b1\)/ && $$seen++ == 1,left its reset value while the bus was in reset,$(SKY130_RTL),$(UNIT_TB)/fec_cfg_cross_tb.sv,fec_cfg_cross_tb,$(UNIT_PASS))
+	$(call unit_bad,cfg_cross_offer_in_bus_reset,$(UNIT_RTL)/fec_cfg_cross.sv,s/acknowledge <= 1\x27b0;/acknowledge <= 1\x27b1;/ if /acknowledge <= 1\x27b0;/ && $$seen++ == 0,copy after [0-9.]+ ns. bound,$(SKY130_RTL),$(UNIT_TB)/fec_cfg_cross_tb.sv,fec_cfg_cross_tb,$(UNIT_PASS))
 	@echo "unit-bad: every bench failed on its bad input, as it must"
 
 # RELEASE 1.2
