@@ -8,7 +8,6 @@ SIGNOFF_OUT = $(BUILD_DIR)/signoff
 export BUILD_DIR NUM_CORES
 
 include tools/tools.mk
-include tools/eco.mk
 include tools/unit.mk
 
 .PHONY: all model bench function early layout-checks check-floorplan-bad ci signoff own-checks clean
@@ -60,67 +59,59 @@ check-floorplan-bad: place-def
 	grep "FAIL aspect: 2880.00 x 2413.60 um" $(BAD_OUTLINE_DEF).log
 	@echo "check-floorplan-bad: the check failed on both bad inputs, as it must"
 
-# RELEASE 1.2 SOURCES
-# Release 1.2 is release 1.1 with the descriptor threshold ECO. Its RTL and
-# testbench changes stand as patches in eco/, applied to a copy of the
-# released sources, and the copy's design.json names the copied files.
-THRESHOLD_PATCHES = $(sort $(wildcard eco/*.patch))
-THRESHOLD_CONFIG = signoff/kanab_fec_eco.toml
+# The same check on the routed DEF also holds the wires to their layers. A
+# copy with one signal wire moved to met5 must fail the layer rule.
+ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
+ROUTED_BAD_DEF = $(BUILD_DIR)/ci/met5_wire.def
 
-$(THRESHOLD_SRC)/design.json: design.json $(THRESHOLD_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv)
-	rm -rf $(THRESHOLD_SRC)
-	mkdir -p $(THRESHOLD_SRC)
-	cp -r rtl tb design.json $(THRESHOLD_SRC)/
-	for patch in $(THRESHOLD_PATCHES); do patch -d $(THRESHOLD_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+.PHONY: check-floorplan-routed check-floorplan-routed-bad
+check-floorplan-routed: finish place-def
+	$(call check_floorplan_on,$(ROUTED_DEF)) || { tail -n 20 $(ROUTED_DEF).log; exit 1; }
+	tail -n 20 $(ROUTED_DEF).log
+
+check-floorplan-routed-bad: finish place-def
+	mkdir -p $(dir $(ROUTED_BAD_DEF))
+	perl -pe 'if (!$$done && s/^(\s+NEW )met2( \( \d+ \d+ \) \()/$${1}met5$$2/) { $$done = 1 }' \
+	  $(ROUTED_DEF) > $(ROUTED_BAD_DEF)
+	! $(call check_floorplan_on,$(ROUTED_BAD_DEF))
+	grep "FAIL signal_layers: pins on \[\], wires on \['met5'\]" $(ROUTED_BAD_DEF).log
+	@echo "check-floorplan-routed-bad: the check failed on its bad input, as it must"
+
+# MUTANT SOURCES
+# A copy of the sources whose design.json names the copied files, from which
+# each hand-written mutant below makes a copy of its own.
+MUTANT_SRC = $(BUILD_DIR)/mutants/src
+
+$(MUTANT_SRC)/design.json: design.json $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv)
+	rm -rf $(MUTANT_SRC)
+	mkdir -p $(MUTANT_SRC)
+	cp -r rtl tb design.json $(MUTANT_SRC)/
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  d["files"] = [sys.argv[2] + f for f in d["files"]]; \
 	  d["bench"]["files"] = [sys.argv[2] + f for f in d["bench"]["files"]]; \
-	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ build/eco/src/
-
-.PHONY: eco-source eco-bench eco-function
-eco-source: $(THRESHOLD_SRC)/design.json
-
-eco-bench: eco-source
-	$(SIGNOFF) run $(THRESHOLD_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-bench
-
-eco-function: eco-source
-	$(SIGNOFF) run $(THRESHOLD_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco-function
-
-# The ECO's check reads its routed DEF. A copy with one signal wire moved to
-# met5 must fail the layer rule.
-ECO_BAD_DEF = $(BUILD_DIR)/ci/eco_met5_wire.def
-
-.PHONY: eco-check-floorplan-bad
-eco-check-floorplan-bad: eco-layout place-def
-	mkdir -p $(dir $(ECO_BAD_DEF))
-	perl -pe 'if (!$$done && s/^(\s+NEW )met2( \( \d+ \d+ \) \()/$${1}met5$$2/) { $$done = 1 }' \
-	  $(THRESHOLD_RESULTS)/6_final.def > $(ECO_BAD_DEF)
-	! python3 flow/check_floorplan.py --config flow/config.mk $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
-	  --start $(FLOORPLAN_DEF) --placed $(ECO_BAD_DEF) --chains $(THRESHOLD_REPORTS)/scan_chains.rpt > $(ECO_BAD_DEF).log 2>&1
-	grep "FAIL signal_layers: pins on \[\], wires on \['met5'\]" $(ECO_BAD_DEF).log
-	@echo "eco-check-floorplan-bad: the check failed on its bad input, as it must"
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ build/mutants/src/
 
 # THRESHOLD MUTANTS
 # Hand-written mutants of the threshold compare, register, read term and copy
 # (tests/cases/threshold_mutants.json), each caught by the bench or the
 # target fails; a comment-only edit must survive and fail the run.
-THRESHOLD_MUTANTS = python3 tests/threshold_mutants.py --root $(CURDIR) --source $(THRESHOLD_SRC) \
-	--config $(THRESHOLD_CONFIG) --work $(BUILD_DIR)/eco/mutants --signoff $(SIGNOFF)
+THRESHOLD_MUTANTS = python3 tests/threshold_mutants.py --root $(CURDIR) --source $(MUTANT_SRC) \
+	--config $(CONFIG) --work $(BUILD_DIR)/mutants/work --signoff $(SIGNOFF)
 
-.PHONY: eco-threshold-mutants eco-threshold-mutants-bad
-eco-threshold-mutants: eco-source
-	$(THRESHOLD_MUTANTS) --cases tests/cases/threshold_mutants.json --out $(SIGNOFF_OUT)/eco-threshold-mutants --jobs 4
+.PHONY: threshold-mutants threshold-mutants-bad
+threshold-mutants: $(MUTANT_SRC)/design.json
+	$(THRESHOLD_MUTANTS) --cases tests/cases/threshold_mutants.json --out $(SIGNOFF_OUT)/threshold-mutants --jobs 4
 
-eco-threshold-mutants-bad: eco-source
+threshold-mutants-bad: $(MUTANT_SRC)/design.json
 	mkdir -p $(SIGNOFF_OUT)
-	! $(THRESHOLD_MUTANTS) --cases tests/cases/threshold_mutants_bad.json --out $(SIGNOFF_OUT)/eco-threshold-mutants-bad \
-	  > $(SIGNOFF_OUT)/eco-threshold-mutants-bad.log 2>&1
-	grep "^comment_only *survived" $(SIGNOFF_OUT)/eco-threshold-mutants-bad.log
-	@echo "eco-threshold-mutants-bad: the run failed on its bad input, as it must"
+	! $(THRESHOLD_MUTANTS) --cases tests/cases/threshold_mutants_bad.json --out $(SIGNOFF_OUT)/threshold-mutants-bad \
+	  > $(SIGNOFF_OUT)/threshold-mutants-bad.log 2>&1
+	grep "^comment_only *survived" $(SIGNOFF_OUT)/threshold-mutants-bad.log
+	@echo "threshold-mutants-bad: the run failed on its bad input, as it must"
 
 # LANE MUTANT PROOFS
-# Mutants 23 and 103 of the ECO's second mutant draw (seed 2) sit in the outer
-# engine, whose RTL both releases share. Each is proved to change no word that
+# Mutants 23 and 103 of release 1.2's second mutant draw (seed 2) sit in the
+# outer engine. Each is proved to change no word that
 # the lane writes, against the original engine, under the sequencer's
 # guarantees (tests/mutants/outer_engine_env.sv), by k-induction from any
 # power-up state common to both. Mutant 103 needs 9 steps, for the backward
@@ -150,35 +141,21 @@ lane-mutant-proofs-bad:
 	grep "DONE (FAIL" $(LANE_MUTANTS)/bad103/proof.log
 	@echo "lane-mutant-proofs-bad: both proofs failed on their bad inputs, as they must"
 
-# ECO LAYOUT CHECKS
-# The ECO's frozen table and targets, with the bench and placement checks
-# that measure the locked goals' figures.
-.PHONY: eco-layout-checks
-eco-layout-checks: eco-layout eco-source
-	$(SIGNOFF) run $(THRESHOLD_CONFIG) --only lock,design,bench,placement,frozen,goals --out $(SIGNOFF_OUT)/eco-layout
-
 # CONTINUOUS INTEGRATION
 ci:
 	bash tests/ci.sh
 
 # WHOLE SIGN-OFF
-# Release 1.1 and then release 1.2, its ECO, each signed off by the command
-# (recorded in runs/signoff.csv) and held to the project's own checks. Every
-# step runs whatever the verdict before it, and every failure fails the
-# target.
+# The command's sign-off (recorded in runs/signoff.csv) and the project's own
+# checks. Every step runs whatever the verdict before it, and every failure
+# fails the target.
 signoff: finish synth
 	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/kanab_fec; status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
-
-.PHONY: eco-signoff
-eco-signoff: eco-layout eco-synth eco-source
-	$(SIGNOFF) run $(THRESHOLD_CONFIG) --record --out $(SIGNOFF_OUT)/kanab_fec_eco; status=$$?; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks: finish
 	status=0; \
-	for target in clock-check check-floorplan scan-shift reset-x port-result; do \
+	for target in clock-check check-floorplan check-floorplan-routed scan-shift reset-x port-result; do \
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; exit $$status
 

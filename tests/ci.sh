@@ -61,14 +61,12 @@ signoff_step() {
 }
 
 # SOURCES AND BENCHES
-# Sign-off of the sources, release 1.2's patched copy, its threshold mutants,
-# the proofs of two lane mutants and the unit benches of both releases. The patched copy is made once, ahead of both lanes,
-# because each lane reads it.
+# Sign-off of the sources, the threshold mutants, the proofs of two lane
+# mutants and the unit benches.
 source_lane() {
   step function signoff_step "$LOG_DIR/function.out" make --no-print-directory function
-  step eco_bench signoff_step "$LOG_DIR/eco_bench.out" make --no-print-directory eco-bench
-  step eco_threshold_mutants make --no-print-directory eco-threshold-mutants
-  step eco_threshold_mutants_bad_input make --no-print-directory eco-threshold-mutants-bad
+  step threshold_mutants make --no-print-directory threshold-mutants
+  step threshold_mutants_bad_input make --no-print-directory threshold-mutants-bad
   step lane_mutant_proofs make --no-print-directory lane-mutant-proofs
   step lane_mutant_proofs_bad_input make --no-print-directory lane-mutant-proofs-bad
 
@@ -79,16 +77,11 @@ source_lane() {
   step unit_core make --no-print-directory unit-core
   step unit_cfg_cross make --no-print-directory unit-cfg-cross
   step unit_bad_input make --no-print-directory unit-bad
-  step eco_unit_regs make --no-print-directory eco-unit-regs
-  step eco_unit_descriptor make --no-print-directory eco-unit-descriptor
-  step eco_unit_loader make --no-print-directory eco-unit-loader
-  step eco_unit_bad_input make --no-print-directory eco-unit-bad
 }
 
 # LAYOUT AT FULL SIZE
-# Synthesis, layout, equivalence, the own checks of the routed layout and the
-# ECO on it. The layout's sign-off checks run beside the rest once routing
-# is done.
+# Synthesis, layout, equivalence and the own checks of the routed layout. The
+# layout's sign-off checks run beside the rest once routing is done.
 layout_checks_lane() {
   step layout signoff_step "$LOG_DIR/layout.out" make --no-print-directory layout-checks
 }
@@ -110,17 +103,12 @@ layout_lane() {
   step port_result make --no-print-directory port-result
   step floorplan make --no-print-directory check-floorplan
   step floorplan_bad_input make --no-print-directory check-floorplan-bad
-
-  step eco_layout make --no-print-directory eco-layout
-  step eco_layout_checks signoff_step "$LOG_DIR/eco_layout_checks.out" make --no-print-directory eco-layout-checks
-  step eco_clock_tree make --no-print-directory eco-clock-check
-  step eco_floorplan make --no-print-directory eco-check-floorplan
-  step eco_floorplan_bad_input make --no-print-directory eco-check-floorplan-bad
+  step floorplan_routed make --no-print-directory check-floorplan-routed
+  step floorplan_routed_bad_input make --no-print-directory check-floorplan-routed-bad
   wait "$checks"
 }
 
 started=$SECONDS
-step eco_source make --no-print-directory eco-source
 source_lane &
 sources=$!
 layout_lane

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Runs release 1.2's bench on hand-written mutants of the threshold logic.
+"""Runs the bench on hand-written mutants of the threshold logic.
 
 Sign-off's mutant draw put no mutant on the threshold compare or register
 (doc/verification.rst), so these mutants, listed in
-tests/cases/threshold_mutants.json, cover them. Each is one edit of the
-patched copy that make eco-source writes. The edit is made in a copy of its
-own under --work, with a design.json that names the copy and a copy of the
-ECO's sign-off configuration whose design is that file, and sign-off's lock,
+tests/cases/threshold_mutants.json, cover them. Each is one edit of the copy
+of the sources that make writes under the build folder. The edit is made in a
+copy of its own under --work, with a design.json that names the copy and a
+copy of the sign-off configuration whose design is that file, and sign-off's lock,
 design and bench checks run on it. A mutant is caught when the bench check
 fails and the design check passes. Any other outcome (an edit whose text is
 not found exactly once, a design failure, an error, no verdict) fails the
@@ -55,7 +55,7 @@ def prepare(mutant, root, source, config_text, work):
     if len(design_lines) != 1:
         raise RuntimeError("the configuration has not exactly one design line")
     lines[design_lines[0]] = f'design = "{copy_prefix}design.json"'
-    config = folder / "kanab_fec_eco.toml"
+    config = folder / "kanab_fec.toml"
     config.write_text("\n".join(lines) + "\n")
     return config
 
@@ -86,8 +86,8 @@ def run(mutant, config, root, out, signoff):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", type=Path, required=True)
-    parser.add_argument("--source", type=Path, required=True, help="the patched copy (make eco-source)")
-    parser.add_argument("--config", type=Path, required=True, help="the ECO's sign-off configuration")
+    parser.add_argument("--source", type=Path, required=True, help="the copy of the sources that make writes")
+    parser.add_argument("--config", type=Path, required=True, help="the sign-off configuration")
     parser.add_argument("--cases", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
@@ -96,13 +96,13 @@ def main():
     arguments = parser.parse_args()
 
     # Paths stay as given, symbolic links unresolved, so that the copies are
-    # named from the project's root as design.json names the patched copy.
+    # named from the project's root as design.json names the copy.
     root = arguments.root.absolute()
     source = arguments.source.absolute()
     work = arguments.work.absolute()
     out = arguments.out.absolute()
     if not (source / "design.json").is_file():
-        sys.exit(f"threshold_mutants: no patched copy at {source}")
+        sys.exit(f"threshold_mutants: no copy of the sources at {source}")
     mutants = json.loads(arguments.cases.read_text())["mutants"]
     if not mutants:
         sys.exit("threshold_mutants: no mutant listed")
