@@ -152,7 +152,9 @@ UNIT_RTL = $(KANAB_ROOT)/rtl
 
 .PHONY: unit-bad
 unit-bad: $(UNIT_CORE_CASES)/written
-	$(call unit_bad,descriptor_threshold_385,$(UNIT_RTL)/fec_descriptor.sv,s/13\x27sd384;/13\x27sd385;/,exactly 384: format 0 corrupt 1,$(SKY130_RTL),$(UNIT_TB)/fec_descriptor_tb.sv,fec_descriptor_tb,$(UNIT_PASS))
+	$(call unit_bad,regs_saturate_4094,$(UNIT_RTL)/fec_regs.sv,s/12\x27d4095 :/12\x27d4094 :/,DESC_THRESHOLD bit 12: read 00000ffe,$(SKY130_RTL),$(UNIT_TB)/fec_regs_tb.sv,fec_regs_tb,$(UNIT_PASS))
+	$(call unit_bad,descriptor_equal_corrupt,$(UNIT_RTL)/fec_descriptor.sv,s/best_score < \$$signed/best_score <= \$$signed/,score [0-9]+ at the threshold: format 0 corrupt 1,$(SKY130_RTL),$(UNIT_TB)/fec_descriptor_tb.sv,fec_descriptor_tb,$(UNIT_PASS))
+	$(call unit_bad,loader_threshold_384,$(UNIT_RTL)/fec_descriptor.sv,s/\$$signed\(\{1\x27b0. desc_threshold\}\)/13\x27sd384/,watchdog: loader state .* handoff expected 1,$(SKY130_RTL),$(UNIT_TB)/fec_loader_tb.sv,fec_loader_tb,$(UNIT_PASS))
 	$(call unit_bad,regs_limit_9,$(UNIT_RTL)/fec_regs.sv,s/hwdata\[3:0\] > 4\x27d8/hwdata[3:0] > 4\x27d9/,ITER_LIMIT saturation: read 00000009,$(SKY130_RTL),$(UNIT_TB)/fec_regs_tb.sv,fec_regs_tb,$(UNIT_PASS))
 	$(call unit_bad,loader_saturate_6,$(UNIT_RTL)/fec_loader.sv,s/= 4\x27sd7;/= 4\x27sd6;/,channel word [0-9]+ is,$(SKY130_RTL),$(UNIT_TB)/fec_loader_tb.sv,fec_loader_tb,$(UNIT_PASS))
 	$(call unit_bad,packer_frame_step_2,$(UNIT_RTL)/fec_out_packer.sv,s/frame_number \+ 6\x27d1/frame_number + 6\x27d2/,word of frame 2 while frame 1 is open,$(SKY130_RTL),$(UNIT_TB)/fec_out_packer_tb.sv,fec_out_packer_tb,$(UNIT_PASS))
@@ -160,33 +162,3 @@ unit-bad: $(UNIT_CORE_CASES)/written
 	  +case0=$(UNIT_CORE_CASES)/o1 +case1=$(UNIT_CORE_CASES)/o2 +case2=$(UNIT_CORE_CASES)/o3 +case3=$(UNIT_CORE_CASES)/o4,^PASS fec_core_tb: 4 frames)
 	$(call unit_bad,cfg_cross_offer_in_bus_reset,$(UNIT_RTL)/fec_cfg_cross.sv,s/acknowledge <= 1\x27b0;/acknowledge <= 1\x27b1;/ if /acknowledge <= 1\x27b0;/ && $$seen++ == 0,copy after [0-9.]+ ns. bound,$(SKY130_RTL),$(UNIT_TB)/fec_cfg_cross_tb.sv,fec_cfg_cross_tb,$(UNIT_PASS))
 	@echo "unit-bad: every bench failed on its bad input, as it must"
-
-# RELEASE 1.2
-# The register, descriptor and loader benches as eco/threshold_unit.patch
-# leaves them, on the patched copy's RTL.
-ECO_UNIT_BENCHES = eco-unit-regs eco-unit-descriptor eco-unit-loader
-ECO_UNIT_TB = $(THRESHOLD_SRC)/tb/unit
-
-.PHONY: eco-unit $(ECO_UNIT_BENCHES) eco-unit-bad
-eco-unit: eco-source
-	status=0; \
-	for target in $(ECO_UNIT_BENCHES); do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; exit $$status
-
-eco-unit-regs: eco-source
-	$(call unit_bench,regs,$(THRESHOLD_SKY130_RTL),$(ECO_UNIT_TB),$(UNIT_DIR)/eco_regs.log)
-
-eco-unit-descriptor: eco-source
-	$(call unit_bench,descriptor,$(THRESHOLD_SKY130_RTL),$(ECO_UNIT_TB),$(UNIT_DIR)/eco_descriptor.log)
-
-eco-unit-loader: eco-source
-	$(call unit_bench,loader,$(THRESHOLD_SKY130_RTL),$(ECO_UNIT_TB),$(UNIT_DIR)/eco_loader.log)
-
-ECO_UNIT_RTL = $(THRESHOLD_SRC)/rtl
-
-eco-unit-bad: eco-source
-	$(call unit_bad,eco_regs_saturate_4094,$(ECO_UNIT_RTL)/fec_regs.sv,s/12\x27d4095 :/12\x27d4094 :/,DESC_THRESHOLD bit 12: read 00000ffe,$(THRESHOLD_SKY130_RTL),$(ECO_UNIT_TB)/fec_regs_tb.sv,fec_regs_tb,$(UNIT_PASS))
-	$(call unit_bad,eco_descriptor_equal_corrupt,$(ECO_UNIT_RTL)/fec_descriptor.sv,s/best_score < \$$signed/best_score <= \$$signed/,score [0-9]+ at the threshold: format 0 corrupt 1,$(THRESHOLD_SKY130_RTL),$(ECO_UNIT_TB)/fec_descriptor_tb.sv,fec_descriptor_tb,$(UNIT_PASS))
-	$(call unit_bad,eco_loader_threshold_384,$(ECO_UNIT_RTL)/fec_descriptor.sv,s/\$$signed\(\{1\x27b0. desc_threshold\}\)/13\x27sd384/,watchdog: loader state .* handoff expected 1,$(THRESHOLD_SKY130_RTL),$(ECO_UNIT_TB)/fec_loader_tb.sv,fec_loader_tb,$(UNIT_PASS))
-	@echo "eco-unit-bad: every bench failed on its bad input, as it must"
