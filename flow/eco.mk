@@ -9,8 +9,10 @@ ECO_SLEW_LIMIT = 0.40
 # extraction; a pair of clock inverters splits the wire in three.
 ECO_CLOCK_SLEW_LIMIT = 0.43
 # A buffer that splits a net may itself need a larger size in the next round,
-# so the stage allows five rounds. With three, run 10 ended at 0.498 ns.
-ECO_ROUNDS = 5
+# and the reroute of a round can lengthen a neighbour's wire, so the stage
+# allows seven rounds. With three, run 10 ended at 0.498 ns; with five, run
+# 15's first layout left one net, rerouted in the last round, at 0.554 ns.
+ECO_ROUNDS = 7
 ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 ECO_BUFFER = sky130_fd_sc_hd__buf_8
 ECO_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_16
