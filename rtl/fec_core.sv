@@ -209,6 +209,7 @@ module fec_core
       .LANE (lane)
     ) u_lane (
       .clk                  (clk),
+      .rst_n                (rst_n),
       .scan_en              (scan_en),
       .lane_enable          (lane_enable),
       .outer_mode           (outer_mode),

@@ -5,6 +5,7 @@ module fec_lane
   parameter int LANE = 0
 ) (
   input  logic        clk,
+  input  logic        rst_n,            // decoder reset, for the outer engine's checks
   input  logic        scan_en,
   input  logic        lane_enable,
 
@@ -115,6 +116,7 @@ module fec_lane
     .FRAME_START (LANE == 0)
   ) u_outer (
     .clk               (lane_clk),
+    .rst_n             (rst_n),
     .pass_start        (pass_start),
     .last_pass         (last_pass),
     .fwd_valid         (fwd_valid & outer_mode),

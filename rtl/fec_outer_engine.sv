@@ -6,6 +6,7 @@ module fec_outer_engine
   parameter bit FRAME_START = 1'b0
 ) (
   input  logic                 clk,
+  input  logic                 rst_n,           // decoder reset, for the checks only
   input  logic                 pass_start,
   input  logic                 last_pass,
 
@@ -798,6 +799,10 @@ module fec_outer_engine
   // VALUE QUEUE CHECKS
   // The next pair must start where this one ends, take no value that has
   // not arrived, and load a word only when the held word is used up.
+  // The checks are off while the decoder is in reset. A simulation that
+  // starts from a random state with the reset already low clears lane_enable
+  // only at the first clock edge, which the lane clock then passes with every
+  // input of the engine still at its power-up value.
   logic [2:0] fwd_count;
   logic [3:0] fwd_reach;
   logic [3:0] expected_offset;
@@ -813,21 +818,27 @@ module fec_outer_engine
     end
   end
 
-  queue_order: assert property (@(posedge clk) fwd_valid |-> 4'(fwd_offset) == expected_offset);
+  queue_order: assert property (@(posedge clk) disable iff (!rst_n)
+    fwd_valid |-> 4'(fwd_offset) == expected_offset);
 
-  queue_underflow: assert property (@(posedge clk) fwd_valid && fwd_reach > 4'd6 |-> fwd_load);
+  queue_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+    fwd_valid && fwd_reach > 4'd6 |-> fwd_load);
 
-  queue_overflow: assert property (@(posedge clk) fwd_valid && fwd_load |-> fwd_reach > 4'd6);
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    fwd_valid && fwd_load |-> fwd_reach > 4'd6);
 
-  queue_slot_zero: assert property (@(posedge clk) fwd_valid |-> fwd_offset != 3'd0);
+  queue_slot_zero: assert property (@(posedge clk) disable iff (!rst_n)
+    fwd_valid |-> fwd_offset != 3'd0);
 
   // METRIC RANGE CHECK
-  // The stored even-step metrics must fit their 7 bits.
+  // The stored even-step metrics must fit their 7 bits. f2_valid and alpha
+  // have no reset, so they hold power-up values until a pass start clears
+  // them, and the check skips the pass start edge.
   function automatic logic fits_seven(input state_t value);
     return (value[8:6] == 3'b000) || (value[8:6] == 3'b111);
   endfunction
 
-  even_metric_range: assert property (@(posedge clk)
-    f2_valid |-> fits_seven(even_spread[1]) && fits_seven(even_spread[2]) && fits_seven(even_spread[3]));
+  even_metric_range: assert property (@(posedge clk) disable iff (!rst_n)
+    f2_valid && !pass_start |-> fits_seven(even_spread[1]) && fits_seven(even_spread[2]) && fits_seven(even_spread[3]));
 
 endmodule
