@@ -81,7 +81,7 @@ reason = "every access is a full word at a word address, and burst, protection, 
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_cfg_cross.request", "u_regs.u_cfg_cross.u_request_sync.stage2", "u_regs.u_count_cross.acknowledge", "u_regs.u_count_cross.request"]
+from = ["u_regs.u_cfg_cross.request", "u_regs.u_cfg_cross.acknowledge", "u_regs.u_count_cross.acknowledge", "u_regs.u_count_cross.request"]
 reason = "four-phase request and acknowledge of the two bus crossings, each into a two-stage synchronizer"
 
 [[crossing]]
