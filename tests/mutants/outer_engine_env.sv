@@ -107,6 +107,7 @@ module outer_engine_env
       .FRAME_START (FRAME_START)
     ) u_outer (
       .clk               (clk),
+      .rst_n             (1'b1),
       .pass_start        (pass_start),
       .last_pass         (last_pass),
       .fwd_valid         (fwd_valid & outer),
@@ -131,6 +132,7 @@ module outer_engine_env
       .FRAME_START (FRAME_START)
     ) u_outer (
       .clk               (clk),
+      .rst_n             (1'b1),
       .pass_start        (pass_start),
       .last_pass         (last_pass),
       .fwd_valid         (fwd_valid & outer),
