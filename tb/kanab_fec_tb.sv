@@ -2194,6 +2194,7 @@ module kanab_fec_tb;
     check_frame_quiet(first, "probe after a bus reset with a threshold write on the first edge");
 
     test_dec_reset_bus_held();
+    test_counts_across_bus_reset();
   endtask
 
   task automatic test_both_resets();
@@ -2320,6 +2321,120 @@ module kanab_fec_tb;
     check_status("after the bus reset");
     repeat (3) @(posedge hclk);
     if (irq !== 1'b0) fail("irq high after IRQ_STATUS was read");
+  endtask
+
+  // COUNTS DURING A LONG BUS RESET
+  // After both resets, two frames are cut in their descriptors and a format
+  // 14 frame is dropped. hresetn is then held low for 5.3 us, and in its
+  // first 2.8 us 14 more frames are cut and a format 23 frame is dropped.
+  // From the first hclk edge after the release one register is read back to
+  // back: the counter gives 0 until its copy returns and then the decoder's
+  // count, never the count of before the reset, LAST_FORMAT likewise, and
+  // each bit of IRQ_STATUS comes once.
+  localparam int LONG_RESET_EDGES = 212;
+  localparam int LONG_RESET_CUTS = 14;
+  localparam int LONG_RESET_READS = 24;
+  localparam real LONG_RESET_COUNTING_NS = 2800.0;
+
+  task automatic test_counts_across_bus_reset();
+    int          cut_case = find_distinct_case(1);
+    int          id;
+    longint      fall_cycle;
+    logic [11:0] register;
+    logic [31:0] final_value;
+    logic [31:0] value;
+    int          returned;
+    bit          wrong;
+    int          bits_seen [4];
+    string       name;
+    string       shown;
+
+    for (int round = 0; round < 3; round++) begin
+      allow_cycles(60_000);
+      register = round == 0 ? REG_PARTIAL_FRAMES : round == 1 ? REG_LAST_FORMAT : REG_IRQ_STATUS;
+      name = round == 0 ? "PARTIAL_FRAMES" : round == 1 ? "LAST_FORMAT" : "IRQ_STATUS";
+
+      // Both resets at their minimum
+      @(posedge hclk);
+      hresetn <= #(DRIVE_DELAY_NS) 1'b0;
+      bus_drive_idle();
+      #(dec_period_ns * random_fraction());
+      dec_rst_n = 1'b0;
+      decoder_reset_bookkeeping();
+      bus_reset_bookkeeping();
+      source_gap_percent = 0;
+      sink_ready_percent = 100;
+      fork
+        begin
+          #(4 * dec_period_ns);
+          dec_rst_n = 1'b1;
+        end
+        begin
+          repeat (4) @(posedge hclk);
+          hresetn <= #(DRIVE_DELAY_NS) 1'b1;
+        end
+      join
+      set_irq_enable(4'hF);
+
+      // Counts before the bus reset
+      void'(queue_cut(cut_case, 3));
+      void'(queue_cut(cut_case, 3));
+      id = queue_dropped(14);
+      check_frame_quiet(id, $sformatf("before the long bus reset, round %0d", round));
+
+      // Counts while hresetn is low
+      @(posedge hclk);
+      hresetn <= #(DRIVE_DELAY_NS) 1'b0;
+      bus_drive_idle();
+      bus_reset_bookkeeping();
+      fall_cycle = cycle;
+      for (int cut = 0; cut < LONG_RESET_CUTS; cut++) void'(queue_cut(cut_case, 2));
+      id = queue_dropped(23);
+      repeat (LONG_RESET_EDGES) @(posedge hclk);
+      if (frames[id].beats_taken < 8
+          || (frames[id].descriptor_cycle + DECISION_CYCLES - fall_cycle) * dec_period_ns > LONG_RESET_COUNTING_NS) begin
+        fail($sformatf("long bus reset: the format 23 frame may be decided later than %0.0f ns after the fall",
+                       LONG_RESET_COUNTING_NS));
+      end
+
+      // Back-to-back reads from the first edge after the release
+      hresetn <= #(DRIVE_DELAY_NS) 1'b1;
+      bus_results.delete();
+      repeat (LONG_RESET_READS) bus_ops.push_back(bus_op(1'b0, register));
+      bus_run();
+      shown = "";
+      foreach (bus_results[i]) begin
+        shown = {shown, register == REG_PARTIAL_FRAMES ? $sformatf(" %0d", bus_results[i]) : $sformatf(" %0h", bus_results[i])};
+      end
+      if (bus_results.size() != LONG_RESET_READS) begin
+        fail($sformatf("long bus reset: %0d of %0d reads of %s returned", bus_results.size(), LONG_RESET_READS, name));
+      end else if (register == REG_IRQ_STATUS) begin
+        foreach (bits_seen[b]) bits_seen[b] = 0;
+        foreach (bus_results[i]) for (int b = 0; b < 4; b++) bits_seen[b] += bus_results[i][b];
+        if (bits_seen[STATUS_DONE] != 0 || bits_seen[STATUS_DROPPED] != 1 || bits_seen[STATUS_DESC_ERROR] != 0
+            || bits_seen[STATUS_PARTIAL] != 1) begin
+          fail($sformatf("%s read back to back after a long bus reset:%s; DROPPED and PARTIAL must come once, the others never",
+                         name, shown));
+        end
+        status_checked();
+      end else begin
+        final_value = register == REG_PARTIAL_FRAMES ? 32'(expect_partial) : last_format_value(23, 8);
+        wrong = 1'b0;
+        returned = -1;
+        foreach (bus_results[i]) begin
+          value = bus_results[i];
+          if (value === final_value && returned < 0) returned = i;
+          if (value !== final_value && (value !== 32'h0 || returned >= 0)) wrong = 1'b1;
+        end
+        if (wrong || returned < 0) begin
+          fail($sformatf("%s read back to back after a long bus reset:%s; expected 0 then %s", name, shown,
+                         register == REG_PARTIAL_FRAMES ? $sformatf("%0d", final_value) : $sformatf("%0h", final_value)));
+        end else if ((2 + 2 * returned) * HCLK_PERIOD_NS > 31 * dec_period_ns + 7 * HCLK_PERIOD_NS) begin
+          fail($sformatf("%s returned to its count only in read %0d after a long bus reset", name, returned));
+        end
+      end
+      check_frame_quiet(id, $sformatf("after the long bus reset, round %0d", round));
+    end
   endtask
 
   // CROSSING SWEEPS
