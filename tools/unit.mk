@@ -132,6 +132,13 @@ unit-core: $(UNIT_CORE_CASES)/written
 	  ( $(call unit_core,$$cases,+stall=$$stall,$(SKY130_RTL),$(UNIT_DIR)/core_$$group.log) ) || status=1; \
 	done; exit $$status
 
+# REGISTER FILE UNDER RESET RACES
+UNIT_BENCHES += unit-regs-reset
+
+.PHONY: unit-regs-reset
+unit-regs-reset:
+	$(call unit_bench,regs_reset,$(SKY130_RTL),$(KANAB_ROOT)/tb/unit,$(UNIT_DIR)/regs_reset.log)
+
 # BAD INPUTS
 # Each bench runs on a copy of one RTL file with one line changed, and must
 # fail with the message that the change calls for.
@@ -161,6 +168,9 @@ unit-bad: $(UNIT_CORE_CASES)/written
 	$(call unit_bad,regs_limit_9,$(UNIT_RTL)/fec_regs.sv,s/hwdata\[3:0\] > 4\x27d8/hwdata[3:0] > 4\x27d9/,ITER_LIMIT saturation: read 00000009,$(SKY130_RTL),$(UNIT_TB)/fec_regs_tb.sv,fec_regs_tb,$(UNIT_PASS))
 	$(call unit_bad,loader_saturate_6,$(UNIT_RTL)/fec_loader.sv,s/= 4\x27sd7;/= 4\x27sd6;/,channel word [0-9]+ is,$(SKY130_RTL),$(UNIT_TB)/fec_loader_tb.sv,fec_loader_tb,$(UNIT_PASS))
 	$(call unit_bad,packer_frame_step_2,$(UNIT_RTL)/fec_out_packer.sv,s/frame_number \+ 6\x27d1/frame_number + 6\x27d2/,word of frame 2 while frame 1 is open,$(SKY130_RTL),$(UNIT_TB)/fec_out_packer_tb.sv,fec_out_packer_tb,$(UNIT_PASS))
+	$(call unit_bad,count_cross_acknowledge_reset_0,$(UNIT_RTL)/fec_count_cross.sv,s/acknowledge <= 1\x27b1;/acknowledge <= 1\x27b0;/,PARTIAL_FRAMES read 0002 at [0-9.]+ ns. which the decoder last held,$(SKY130_RTL),$(UNIT_TB)/fec_regs_reset_tb.sv,fec_regs_reset_tb,$(UNIT_PASS))
+	$(call unit_bad,count_cross_load_with_request,$(UNIT_RTL)/fec_count_cross.sv,s/!acknowledge_seen && !taken/!acknowledge_seen && !request/,count race trial [0-9]+.* with unknown bits,$(SKY130_RTL),$(UNIT_TB)/fec_regs_reset_tb.sv,fec_regs_reset_tb,$(UNIT_PASS))
+	$(call unit_bad,cfg_cross_request_reset_1,$(UNIT_RTL)/fec_cfg_cross.sv,s/RESET_VALUE \(1\x27b0\)/RESET_VALUE (1\x27b1)/,bus race trial [0-9]+: decoder settings changed: limit X,$(SKY130_RTL),$(UNIT_TB)/fec_regs_reset_tb.sv,fec_regs_reset_tb,$(UNIT_PASS))
 	$(call unit_bad,core_saturate_14,$(UNIT_RTL)/fec_core_pkg.sv,s/scaled = 4\x27d15;/scaled = 4\x27d14;/,ERROR cycle [0-9]+: frame [0-9] pass [0-9]+ bank,$(SKY130_RTL),$(UNIT_TB)/fec_core_tb.sv,fec_core_tb +frames=4 \
 	  +case0=$(UNIT_CORE_CASES)/o1 +case1=$(UNIT_CORE_CASES)/o2 +case2=$(UNIT_CORE_CASES)/o3 +case3=$(UNIT_CORE_CASES)/o4,^PASS fec_core_tb: 4 frames)
 	$(call unit_bad,cfg_cross_offer_in_bus_reset,$(UNIT_RTL)/fec_cfg_cross.sv,s/acknowledge <= 1\x27b0;/acknowledge <= 1\x27b1;/ if /acknowledge <= 1\x27b0;/ && $$seen++ == 0,copy after [0-9.]+ ns. bound,$(SKY130_RTL),$(UNIT_TB)/fec_cfg_cross_tb.sv,fec_cfg_cross_tb,$(UNIT_PASS))
