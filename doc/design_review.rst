@@ -134,10 +134,14 @@ Second review
      - ``hresetn`` asserted while the decoder captures the iteration limit can
        give it a mix of old and reset bits.
      - medium
-     - Crossing data registers have no reset and change only on their source
-       clock while no transfer is pending; reset values travel through the
-       same four-phase handshake.
-     - Testbench reset run sweeping ``hresetn`` over each cycle of a copy.
+     - Each copy loads its held word on one edge and offers it on the next,
+       and the reset that clears the source registers stops the load and
+       holds the offer low, so a word loaded while the clear arrives is never
+       offered (R16, R17). The first fix (crossing data registers without
+       reset, changing only while no transfer is pending) did not cover a
+       reset that clears the source inside the window of a load edge.
+     - ``fec_regs_reset_tb`` (``make unit-regs-reset``), which fails on
+       release 1.2's RTL, and the testbench's reset runs.
 
 Found by the model
 ------------------
@@ -392,3 +396,95 @@ Review of release 1.2 as landed
        8 caught; ``fec_cfg_cross_tb`` and the patched ``fec_regs_tb`` with
        the bus held in reset (``make unit-cfg-cross``, ``make
        eco-unit-regs``).
+
+Review of the copies' resets
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - ``ITER_LIMIT`` = 4 and ``OVERRIDE`` = 0x10B copied, the decoder's
+       request pending and the bus side's acknowledge low. ``hresetn``
+       falls and its clear reaches the settings registers inside the window
+       of an ``hclk`` edge at which ``held`` loads, and the acknowledge's set
+       just after it. Each ``held`` bit whose old and reset values differ
+       settles on its own (a limit of 0 or 12, or format 01000 with the
+       override on), and the decoder takes it because the same reset sets
+       the acknowledge.
+     - high
+     - The bus side loads ``held`` on the edge after it sees the request and
+       raises the acknowledge on the edge after that. The bus reset clears
+       the acknowledge and sets the flag that stops the load, so no copy is
+       made while ``hresetn`` is low, and after the reset ``held`` is loaded
+       again before any acknowledge. The reset must reach the acknowledge
+       within one ``hclk`` period of reaching the settings registers.
+     - ``fec_regs_reset_tb``: the settings driven unknown around the edge
+       and the crossing's reset held until after it, at every phase of the
+       loop; the decoder's settings must never be unknown or change while
+       ``hresetn`` is low. Fails on release 1.2's RTL, passes on release
+       1.3's (``runs/15``).
+   * - R17
+     - The same race in the counter copy. A decoder reset clears the counters
+       inside the window of the ``dec_clk`` edge at which the snapshot loads
+       and the request rises; the request, cleared just after, is a runt that
+       the bus side's first stage can catch, and the bus shows a count never
+       reached and sets a status bit once more than the interface allows.
+     - medium
+     - The decoder loads the snapshot on one edge and raises the request on
+       the next, which the same reset holds low; the reset sets the flag that
+       stops the load, and after it a new snapshot is loaded before the
+       request rises.
+     - ``fec_regs_reset_tb``: the counters driven unknown around the edge,
+       the crossing's reset held until after it and an ``hclk`` edge inside
+       that time; every count read must be one the decoder held, and each
+       status bit is set once. Fails on release 1.2's RTL, passes on release
+       1.3's.
+   * - R18
+     - ``PARTIAL_FRAMES`` 2 before a 5.3 us bus reset and 16 after frames cut
+       during it. Read back to back after ``hresetn`` rises it returns 0, 2,
+       16 (``LAST_FORMAT`` 0x80E before 0x817), so the copy changes twice and
+       the pre-reset snapshot comes back.
+     - medium
+     - The counter copy's bus side resets its acknowledge high, so the
+       decoder drops its request, loads the current counts and asks again;
+       the bus side never takes a snapshot from before the reset ended.
+     - The end of ``test=bus_reset`` with real frames, and the directed case
+       of ``fec_regs_reset_tb``: 0 and then 16, one status bit. Both fail on
+       release 1.2's RTL.
+   * - R19
+     - From a random power-up state the outer engine's ``even_metric_range``
+       fires at the first pass start of a frame, where ``f2_valid`` and
+       ``alpha`` still hold power-up values, and the queue and metric checks
+       fire on a stray lane clock edge while the decoder is still in reset.
+       No output is wrong.
+     - low
+     - The engine's checks are disabled while the decoder is in reset (a
+       reset input that only the checks read), and the metric check skips the
+       pass start edge, which clears the valid bits. No logic changes: the
+       synthesized netlist is the same.
+     - ``fec_power_up_tb`` (``make unit-power-up``), with a bad input for
+       each half of the fix (``make unit-bad``). Fails on release 1.2's RTL.
+   * - R20
+     - With the load a cycle ahead of the offer, a decoder reset of 4
+       ``dec_clk`` cycles at an ``hclk`` period above about 9 ``dec_clk``
+       periods can fall between two ``hclk`` edges, so the bus side never
+       sees the request drop. The decoder then takes a word loaded before
+       its reset (3 of 20,000 random trials at 25 to 30 ``dec_clk`` periods),
+       and in the counter copy the bus side can sample ``held`` while the
+       decoder loads it again.
+     - medium
+     - Each reset lasts at least two cycles of the other clock as well:
+       ``dec_rst_n`` 4 ``dec_clk`` and 2 ``hclk`` cycles, ``hresetn`` 4
+       ``hclk`` and 2 ``dec_clk`` cycles (``interface.rst``, Resets), so
+       each side sees the other's level change.
+     - ``fec_cfg_cross_tb`` draws the decoder reset from the new minimum
+       (26,000 trials at ``hclk`` periods of 0.5 to 40 ``dec_clk`` periods).
+       No bench runs the counter copy at such ratios.
+

@@ -76,6 +76,8 @@ source_lane() {
   step unit_out_packer make --no-print-directory unit-out-packer
   step unit_core make --no-print-directory unit-core
   step unit_cfg_cross make --no-print-directory unit-cfg-cross
+  step unit_regs_reset make --no-print-directory unit-regs-reset
+  step unit_power_up make --no-print-directory unit-power-up
   step unit_bad_input make --no-print-directory unit-bad
 }
 
