@@ -201,37 +201,48 @@ Resets
      - release
      - clears
    * - ``dec_rst_n``
-     - 4 ``dec_clk`` cycles
+     - 4 ``dec_clk`` cycles and 2 ``hclk`` cycles
      - at any time
      - at any time, synchronized to ``dec_clk`` inside the block by two
        stages
      - the loader, descriptor, lanes, packer, counters and the decoder side of
        both crossings. A frame in flight is lost.
    * - ``hresetn``
-     - 4 ``hclk`` cycles
+     - 4 ``hclk`` cycles and 4 ``dec_clk`` cycles
      - at any time
      - on an ``hclk`` edge, within the AHB input budget of 10 ns, because it
        reaches the slave without a synchronizer
      - the AHB slave, every register and the bus side of both crossings
 
-The minimum times are counted in edges of the running clock, as the testbench
-applies them. While ``dec_rst_n`` is low and for two cycles after its release,
+A reset must be low for both of its times. The second one lets the other
+clock domain see the reset in the handshakes between the domains before the
+reset ends. While ``dec_rst_n`` is low and for two cycles after its release,
 ``dmd_ready`` and ``fs_valid`` are low. While ``hresetn`` is low,
 ``hreadyout`` is high and ``hresp`` and ``irq`` are low, and a transfer
 started on the first ``hclk`` edge after its release is taken.
 
-Either reset can be applied alone. The other domain keeps running, and the
-crossings recover within the copy latency of 30 ``dec_clk`` plus 6 ``hclk``
-cycles. In release 1.2 a frame that starts in the first cycle after
-``dec_rst_n`` rises is judged with the programmed settings as long as the
-``hclk`` period is at most 38 ``dec_clk`` periods, and while ``hresetn`` is
-held low the decoder keeps the settings it holds, the reset values after a
-decoder reset in that time (``plan.rst``, "Settings copy"). What the registers and counters show after each reset alone is
-specified in ``interface.rst``. Both resets can also be asserted together,
-each for at least its minimum. The block has no power-on reset, so both
-must be asserted after power-up. The testbench applies each reset alone in
-mid-traffic and both together, at the minimum lengths (``test=dec_reset``,
-``test=bus_reset``, ``test=both_resets``).
+Either reset can be applied alone, and the other domain keeps running. While
+``hresetn`` is low the decoder keeps the settings it holds, which are the
+reset values after a decoder reset in that time. After ``hresetn`` rises the
+settings' reset values reach the decoder within 4 ``dec_clk`` plus 5 ``hclk``
+cycles, and the counters' copies return to the decoder's counts within the
+counter copy latency of 10 ``dec_clk`` plus 12 ``hclk`` cycles.
+
+After ``dec_rst_n`` rises the decoder takes the programmed settings again
+within ``max(3 Td, 4 Th - tlow) + 8 Td + 5 Th``, where ``Td`` and ``Th`` are
+the clock periods and ``tlow`` the reset's low time, which is at most 255 ns
+at 10 ns and 25 ns. A frame that starts in the first cycle after the release
+is therefore judged with the programmed settings as long as the ``hclk``
+period is at most 32 ``dec_clk`` periods, the upper end of the range that
+the block supports ("Kanab-FEC decoder plan", section "Clocks, resets and
+modes"). What the registers and counters show after each reset alone is
+specified in "Kanab-FEC interface", sections "Counters and interrupt" and
+"Resets".
+
+Both resets can also be asserted together, each for at least its minimum.
+The block has no power-on reset, so both must be asserted after power-up.
+The testbench applies each reset alone in mid-traffic and both together
+(``test=dec_reset``, ``test=bus_reset``, ``test=both_resets``).
 
 Test
 ----

@@ -11,7 +11,7 @@ Decoded information bits leave through the frame-store port.
 The block is one level, ``kanab_fec``, laid out flat on sky130_fd_sc_hd with
 fourteen ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros at 100 MHz. The same RTL
 synthesizes on IHP SG13G2 with ``RM_IHPSG13_2P_512x32_c2_bm_bist`` as a
-reference only. Ports and registers are in ``interface.rst``.
+reference only. Ports and registers are specified in "Kanab-FEC interface".
 
 We do not hold a copy of the recommendation. Every code parameter below (the
 generator polynomials, the puncturing patterns, the descriptor codebook, the
@@ -775,10 +775,11 @@ Frame handling
   accepts every descriptor whose best correlation is not negative, and any
   bound above 2,048 rejects every descriptor.
 - With the override enabled, its format replaces the decision, whatever the
-  correlation gave.
+  correlation gave, so the frame is never a descriptor error.
 - A frame of a format that is not decoded is counted as dropped.
-- An accepted ``dmd_sof`` always starts a new frame. A load that it cuts short
-  is discarded and counted as a partial frame.
+- An accepted ``dmd_sof`` always starts a new frame. A frame that it cuts in
+  its descriptor or load is discarded and counted as a partial frame, unless
+  its decision makes it a dropped frame or a descriptor error.
 - Beats after the frame's last data beat are accepted and dropped until the
   next ``dmd_sof``.
 - The iteration limit, the override and the acceptance bound are sampled at
@@ -803,6 +804,11 @@ Clocks, resets and modes
      - 25 ns (func), 40 ns (shift)
      - AHB slave and registers
 
+Timing is closed at these periods. The block supports ``hclk`` periods from
+0.5 to 32 ``dec_clk`` periods, and not below 25 ns. The upper end is set by
+the first-frame condition below, and the unit bench of the settings copy
+checks its figures from 0.5 to 40.
+
 The clocks are asynchronous. ``dec_rst_n`` is asserted asynchronously and
 released through a two-stage synchronizer in the ``dec_clk`` domain.
 ``hresetn`` is the bus reset, released synchronously to ``hclk`` by the bus's
@@ -810,22 +816,51 @@ reset controller, and it resets the AHB slave directly so that a transfer in
 the first cycle after release is seen. Its recovery and removal are timed as an
 input of the ``hclk`` domain.
 
+Each reset must also last long enough for the copies' other side to react
+to it, as derived below. ``dec_rst_n`` is held low for at least 4 ``dec_clk``
+cycles and 2 ``hclk`` cycles, and ``hresetn`` for at least 4 ``hclk`` cycles
+and 4 ``dec_clk`` cycles.
+
 With ``test_mode`` high the synchronized decoder reset follows its pin, so
 shifted data never resets a chain. Both reset pins are held inactive in shift.
 
+Modes are ``func`` and ``shift``. Full scan covers both domains in 16 chains,
+each within one domain. Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` behind
+``fec_clock_gate``, with ``scan_en`` on the test enable: one for each lane, one
+for the loader and descriptor, one for the output packer and one for the
+register file. The lane gates are open from the start of a frame's first pass
+until its last outer pass has drained, and closed between frames and while
+the decoder is in reset.
+
+Copies between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two four-phase handshakes with a held word carry values between the
+domains, and both run continuously. A two-stage synchronizer passes a level
+on the second edge of its clock after the level changes, and we allow one
+more edge for a first stage that resolves late. ``Td`` is the ``dec_clk``
+period, ``Th`` the ``hclk`` period and ``tlow`` the time that ``dec_rst_n``
+was low. The interface gives the figures with one late edge at each
+synchronizer, and the zero-delay figures are those that a simulation
+reaches at most.
+
+Both copies load the held word on one edge of its source clock and offer it
+on the next, and neither loads while its word is offered. The source
+registers have an asynchronous reset, so a load on an edge that the reset
+reaches can hold a mix of old and cleared bits. The same reset holds the
+offer low on the next edge and sets ``taken``, which only stops further
+loads, and after the reset a new word is loaded before any offer. A mixed
+word is therefore never offered.
+
 Settings copy
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 ``ITER_LIMIT``, ``OVERRIDE`` and ``DESC_THRESHOLD`` reach the decoder through
-``u_regs.u_cfg_cross``, a four-phase handshake that runs continuously. The
-decoder raises its request, the bus side answers with the request through a
-two-stage synchronizer (the acknowledge) and stops loading ``held``, the
-decoder sees the acknowledge through its own two-stage synchronizer, takes
-``held`` on the next edge and drops the request, and the bus side drops the
-acknowledge. A two-stage synchronizer passes a level on the second edge of
-its clock after the level changes, and we allow one more edge for a first
-stage that resolves late. With ``Td`` the ``dec_clk`` period and ``Th`` the
-``hclk`` period, the steps of one transfer take:
+``u_regs.u_cfg_cross``. The decoder raises its request. The bus side sees
+it, loads ``held`` on the next edge and raises the acknowledge on the edge
+after. The decoder sees the acknowledge, takes ``held`` on the next edge and
+drops the request, and the bus side drops the acknowledge on the edge after
+it sees the request low. The steps take:
 
 .. list-table::
    :header-rows: 1
@@ -842,31 +877,52 @@ stage that resolves late. With ``Td`` the ``dec_clk`` period and ``Th`` the
    * - request raised
      - 1 Td
      - 1 Td
-   * - acknowledge raised, ``held`` frozen
+   * - request seen by the bus side
      - 2 Th
      - 3 Th
-   * - acknowledge seen high, ``held`` taken
+   * - ``held`` loaded
+     - 1 Th
+     - 1 Th
+   * - acknowledge raised
+     - 1 Th
+     - 1 Th
+   * - acknowledge seen high, ``held`` taken and request dropped
      - 3 Td
      - 4 Td
+   * - request seen low, acknowledge dropped
+     - 3 Th
+     - 4 Th
+
+After a register write the worst case is a write on the edge that loads
+``held``. The transfer under way then carries the old values and the next
+one the new, 9 Td + 8 Th after the write in a zero-delay simulation and
+12 Td + 10 Th with a late edge. The interface gives the latter as the
+settings copy latency, 370 ns at 10 ns and 25 ns.
 
 After ``dec_rst_n`` rises alone the decoder's copy holds the reset values
-(8 iterations, no override, 384) until it takes the registers. The
-acknowledge falls at most 3 Th after ``dec_rst_n`` falls, because the reset
-clears the request at once, so with ``tlow`` the time that ``dec_rst_n`` was
-low the copy takes the registers at most
+(8 iterations, no override, 384) until it takes the registers. The reset
+clears the request at once, so the acknowledge falls at most 3 Th after
+``dec_rst_n`` falls (4 Th with a late edge). The copy takes the registers
+at most
 
-    Tcopy = max(3 Td, 3 Th - tlow) + 8 Td + 3 Th
+    Tcopy = max(3 Td, 4 Th - tlow) + 8 Td + 5 Th
 
-after ``dec_rst_n`` rises, and at most max(2 Td, 2 Th - tlow) + 6 Td + 2 Th
-in a zero-delay simulation. After a register write the worst case is a write
-on the edge that freezes ``held``, so the transfer under way carries the old
-values and the next one the new, 12 Td + 6 Th in all (9 Td + 4 Th in
-simulation). The specification's bound for a write, 30 ``dec_clk`` cycles
-plus 6 ``hclk`` cycles, covers that. After ``hresetn`` rises the acknowledge
-first falls and the next transfer carries the reset values of the registers,
-6 Th + 8 Td at most. While ``hresetn`` is low the acknowledge is held high,
-so no transfer starts and the decoder keeps the values it holds, the reset
-values if the decoder was reset in that time.
+after ``dec_rst_n`` rises, and at most max(2 Td, 3 Th - tlow) + 6 Td + 4 Th
+in a zero-delay simulation. ``dec_rst_n`` must last 2 Th so that the bus
+side sees the request fall. A shorter reset can leave the bus side
+offering a word loaded before the reset, which the decoder then takes.
+
+While ``hresetn`` is low the bus side holds the acknowledge low, so no
+transfer completes and the decoder keeps the values it holds, the reset
+values if the decoder was reset in that time. The decoder's request is
+raised at most 3 Td after ``hresetn`` falls (4 Td with a late edge), because
+the decoder takes any word already offered or sees the acknowledge fall.
+With ``hresetn`` held for 4 Td the request is therefore high when ``hresetn``
+rises, and the reset values of the registers reach the decoder within
+3 Td + 4 Th (4 Td + 5 Th with a late edge). If ``dec_rst_n`` rose ``gap``
+before ``hresetn``, the decoder raises its request at most 5 Td after that
+rise (7 Td with a late edge), and the word arrives within
+max(0, 5 Td - gap) + 3 Td + 4 Th (max(0, 7 Td - gap) + 4 Td + 5 Th).
 
 A frame offered in the first cycle after ``dec_rst_n`` rises is accepted at
 the earliest on the fourth ``dec_clk`` edge after the rise: two edges release
@@ -875,22 +931,83 @@ its decision is then registered on the 234th edge, at least 233 Td after the
 rise, and the copy must be taken on an earlier edge. The frame is therefore
 judged with the programmed values when
 
-    max(3 Td, 3 Th - tlow) + 8 Td + 3 Th <= 232 Td
+    max(3 Td, 4 Th - tlow) + 8 Td + 5 Th <= 232 Td
 
-With the shortest reset (``tlow`` = 4 Td) and Th of at least 7/3 Td this is
-6 Th + 4 Td <= 232 Td, so Th <= 38 Td. For Th below 7/3 Td it reads
-3 Th + 11 Td <= 232 Td, which always holds. At 10 ns and 25 ns the copy takes
-at most 190 ns, 19 ``dec_clk`` cycles, against the 232 that the frame
-allows. A ``dec_clk`` period of 10 ns needs an ``hclk`` period of at most
-380 ns, and a faster ``dec_clk`` moves that bound down in proportion.
+The shortest reset has ``tlow`` = max(4 Td, 2 Th). For Th of at least 2 Td
+this gives 7 Th + 8 Td <= 232 Td, so Th <= 32 Td. For Th below 2 Td the left
+side is at most 12 Td + 5 Th, which always meets it. At 10 ns and 25 ns the
+copy takes at most 255 ns, 26 ``dec_clk`` cycles, against the 232 that the
+frame allows. A ``dec_clk`` period of 10 ns needs an ``hclk`` period of at
+most 320 ns, and a faster ``dec_clk`` moves that bound down in proportion.
 
-Modes are ``func`` and ``shift``. Full scan covers both domains in 16 chains,
-each within one domain. Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` behind
-``fec_clock_gate``, with ``scan_en`` on the test enable: one for each lane, one
-for the loader and descriptor, one for the output packer and one for the
-register file. The lane gates are open from the start of a frame's first pass
-until its last outer pass has drained, and closed between frames and while
-the decoder is in reset.
+Counter copy
+^^^^^^^^^^^^
+
+The four counters and ``LAST_FORMAT`` (73 bits) reach the bus side through
+``u_regs.u_count_cross``. The decoder loads ``held`` on the edge after it sees
+the acknowledge low and raises its request on the next. The bus side sees
+the request, and on the next edge takes ``held`` into the copy and raises the
+acknowledge. The decoder sees the acknowledge and drops the request on the
+next edge, and the bus side drops the acknowledge on the edge after it sees
+the request low. The steps take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - zero-delay simulation
+     - with one late edge a synchronizer
+   * - ``held`` loaded
+     - 1 Td
+     - 1 Td
+   * - request raised
+     - 1 Td
+     - 1 Td
+   * - request seen by the bus side
+     - 2 Th
+     - 3 Th
+   * - copy taken, acknowledge raised
+     - 1 Th
+     - 1 Th
+   * - acknowledge seen high, request dropped
+     - 3 Td
+     - 4 Td
+   * - request seen low, acknowledge dropped
+     - 3 Th
+     - 4 Th
+   * - acknowledge seen low by the decoder
+     - 2 Td
+     - 3 Td
+
+A loop takes 7 Td + 6 Th (9 Td + 8 Th with a late edge). A count that
+changes on the edge that loads ``held`` misses that snapshot. The next load
+comes one loop later and reaches the copy 1 Td + 3 Th after it, so the
+change reaches the copy within 8 Td + 9 Th in a zero-delay simulation. On
+its way it passes three synchronizers on the bus side and two on the
+decoder side, which gives 10 Td + 12 Th with a late edge. The interface
+gives that as the counter copy latency, 400 ns at 10 ns and 25 ns. The
+status bit follows one ``hclk`` cycle after the copy changes and ``irq`` one
+cycle later.
+
+The decoder reset clears the request and sets ``taken`` and the
+acknowledge synchronizer, so nothing is loaded until the decoder sees the
+bus side's acknowledge low. A take that the bus side has already started
+completes within 2 Th of the fall of ``dec_rst_n``, with a snapshot from
+before the reset, and ``dec_rst_n`` lasts at least that long so that the
+next load comes after it. The restarted counts reach the copy at most
+max(3 Td, 4 Th - tlow) + 5 Td + 4 Th after ``dec_rst_n`` rises
+(max(2 Td, 3 Th - tlow) + 4 Td + 3 Th in a zero-delay simulation), within
+the copy latency.
+
+The bus reset clears the copy and sets the acknowledge. The decoder sees it
+within 3 Td with a late edge, drops its request on the next edge and loads
+nothing while the acknowledge stays high. The request must be low before the
+bus side's request synchronizer samples it on the first edge after ``hresetn``
+rises, or the bus side takes the snapshot loaded before the reset and the copy
+changes twice. This sets the 4 ``dec_clk`` cycles of ``hresetn``. The bus side
+drops the acknowledge on the first edge after the rise, and the current counts
+reach the copy within 4 Td + 4 Th of the rise (5 Td + 5 Th with a late edge),
+within the copy latency. Until then a counter reads 0.
 
 Size
 ----
