@@ -3,7 +3,7 @@ Kanab-FEC interface
 
 The block has a demapper input and a frame-store output on ``dec_clk``, an
 AHB-Lite slave on ``hclk`` and the scan ports. The code, the format table and
-the decoding rules that fix every output bit are in ``plan.rst``.
+the decoding rules that fix every output bit are in "Kanab-FEC decoder plan".
 
 Ports
 -----
@@ -145,11 +145,13 @@ the same cycle.
   descriptor beat. A ``dmd_sof`` offered before that decision is taken, but
   ``dmd_ready`` then stays low until the decision is made, so that the cut
   frame is counted by its descriptor's outcome (partial, dropped or
-  descriptor error).
+  descriptor error). A ``dmd_sof`` taken on the edge that registers the
+  decision counts as offered before it.
 - Beats are otherwise accepted at one a cycle.
 - A beat with ``dmd_sof`` high always starts a new frame, even inside a
-  frame's descriptor or data. The cut frame is counted in ``PARTIAL`` and
-  leaves no output.
+  frame's descriptor or data. The cut frame leaves no output. It is counted
+  in ``PARTIAL_FRAMES`` unless its decision makes it a dropped frame or a
+  descriptor error.
 - Beats between a frame's last data beat and the next ``dmd_sof`` are accepted
   and dropped. So are beats after reset that come before the first
   ``dmd_sof``, and the rest of a dropped frame.
@@ -160,11 +162,11 @@ Frame-store output
 ------------------
 
 A word is written in each cycle in which ``fs_valid`` and ``fs_ready`` are
-both high. While ``fs_valid`` is high and ``fs_ready`` is low, ``fs_addr`` and
-``fs_data`` hold. ``fs_valid`` is low while ``dec_rst_n`` is low and in the
-two cycles after its release. Every word of a decoded frame leaves exactly
-once; words of one frame leave in any order, and a frame's words all leave
-before any word of the next frame.
+both high. Once high, ``fs_valid`` stays high until its word is taken, and
+``fs_addr`` and ``fs_data`` hold meanwhile. ``fs_valid`` is low while
+``dec_rst_n`` is low and in the two cycles after its release. Every word of a
+decoded frame leaves exactly once; words of one frame leave in any order, and
+a frame's words all leave before any word of the next frame.
 
 A decoded frame has K/32 words, from 264 (formats 1 and 2) to 672 (format
 11), with the word index in ``fs_addr[9:0]``. The frame number in
@@ -251,13 +253,14 @@ Registers
      - ``PARTIAL_FRAMES``
      - RO
      - 0
-     - [15:0] loads cut by an early ``dmd_sof``
+     - [15:0] frames cut by an early ``dmd_sof`` in their descriptor or load
    * - 0x024
      - ``LAST_FORMAT``
      - RO
      - 0
      - [4:0] format of the last frame after the override (0 for a corrupt
-       descriptor), [11:8] the iteration limit it was given
+       descriptor without the override), [11:8] the ``ITER_LIMIT`` held at
+       the decision, whatever the outcome
    * - 0x028
      - ``DESC_THRESHOLD``
      - RW
@@ -267,52 +270,61 @@ Registers
 
 Unused bits read 0. In release 1.1 offset 0x028 is unused and reads 0.
 
-- ``ITER_LIMIT`` is saturated when written: 0 is stored as 1 and any value
-  above 8 as 8. It always reads back as 1 to 8.
+- ``ITER_LIMIT`` is taken from ``hwdata[3:0]``: 0 is stored as 1 and 9 to
+  15 as 8. It always reads back as 1 to 8.
 - ``OVERRIDE.FORMAT`` values 0 and 28 to 31 with ``ENABLE`` set make every frame
   a dropped frame.
-- A write of ``DESC_THRESHOLD`` with any of bits 31:12 set stores 4095, as
-  ``ITER_LIMIT`` saturates, so an out-of-range bound rejects every
-  descriptor. A read returns the field with bits 31:12 at 0.
+- A write of ``DESC_THRESHOLD`` with any of bits 31:12 set stores 4095, so an
+  out-of-range bound rejects every descriptor. A read returns the field with
+  bits 31:12 at 0.
 - ``ITER_LIMIT``, ``OVERRIDE`` and ``DESC_THRESHOLD`` are copied to the decoder
   continuously, all three as one word. A frame uses the values that the
   decoder holds at its descriptor decision, so a write takes effect from the
-  first frame whose decision comes at least 30 ``dec_clk`` cycles plus 6
-  ``hclk`` cycles after the write. A frame whose decision comes earlier than
-  that after a write takes either the old or the new values, never a mix of
-  bits of the two, and never the new values before the write. A frame already
-  in flight is not changed.
+  first frame whose decision comes at least 12 ``dec_clk`` cycles plus 10
+  ``hclk`` cycles after the write (the settings copy latency). A frame whose
+  decision comes earlier than that after a write takes either the old or the
+  new values, never a mix of bits of the two, and never the new values before
+  the write. A frame already in flight is not changed.
 
 Counters and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The four counters count in the decoder domain, wrap at 65,536 and restart at 0
-after a decoder reset. The bus side keeps a copy of them that is refreshed
-continuously, so a counter read returns a value at most 30 ``dec_clk`` cycles
-plus 6 ``hclk`` cycles old.
+after a decoder reset. Every frame is counted once, and a dropped or corrupt
+frame is counted at its decision. The bus side keeps a copy of the counters
+and ``LAST_FORMAT`` that is refreshed continuously, so a counter read returns
+a value at most 10 ``dec_clk`` cycles plus 12 ``hclk`` cycles old (the counter
+copy latency).
 
 A status bit is set when its counter's copy changes, and it stays set until
 ``IRQ_STATUS`` is read. A read clears only the bits it returns: an event seen
 in the same ``hclk`` cycle as the read stays set and is returned by the next
 read. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, one
-cycle after the bit is set or the enable written.
+cycle after the bit is set or the enable written. A read clears its bits on
+the edge that registers ``hrdata``, and ``irq`` falls on the edge that ends the
+read.
 
-After a decoder reset alone, every counter whose copy was not 0 changes to 0,
-and its status bit is set once.
+While ``dec_rst_n`` is low the copies take no new snapshot, but a refresh
+already under way can still complete with the counts from before the reset.
+Within the counter copy latency after ``dec_rst_n`` rises the copies show
+the restarted counts, and the status bit of every counter whose copy
+changes is set.
 
 A bus reset alone clears ``IRQ_STATUS``, ``IRQ_ENABLE`` and the copies, while
-the decoder keeps its counts. Within the copy latency after ``hresetn`` rises
-the copies return to the decoder's counts, and that return is a change of the
-copy like any other. The status bit of every counter that is not 0 is
-therefore set once, whether or not a frame ended during the reset, and ``irq``
-rises once ``IRQ_ENABLE`` is written with one of those bits. The bits are set
-because a counter read in the first cycles after the reset returns 0, and
-software that read it then must learn that it has changed. Software that
-needs a clear ``IRQ_STATUS`` after a bus reset waits the copy latency and
+the decoder keeps its counts. After ``hresetn`` rises a counter read returns
+0 until the first refresh and then the current count. That is one change of
+the copy, within the counter copy latency, and it sets the status bit like
+any other. The status bit of every counter that is not 0 is therefore set
+once, whether or not a frame ended during the reset, and ``irq`` rises once
+``IRQ_ENABLE`` is written with one of those bits. The bits are set because a
+counter read in the first cycles after the reset returns 0, and software
+that read it then must learn that it has changed. Software that needs a
+clear ``IRQ_STATUS`` after a bus reset waits the counter copy latency and
 reads ``IRQ_STATUS`` once.
 
 ``LAST_FORMAT`` is updated at every descriptor decision, including that of a
-frame that is cut later.
+frame that is cut later. It is carried in the counters' copy and follows its
+rules after each reset.
 
 Resets
 ------
@@ -324,32 +336,35 @@ Resets
      - minimum low time
      - clears
    * - ``dec_rst_n``
-     - 4 ``dec_clk`` cycles
+     - 4 ``dec_clk`` cycles and 2 ``hclk`` cycles
      - the loader, descriptor, lanes, packer, counters and the decoder side of
        both crossings; a frame in flight is lost
    * - ``hresetn``
-     - 4 ``hclk`` cycles
+     - 4 ``hclk`` cycles and 4 ``dec_clk`` cycles
      - the AHB slave, every register and the bus side of both crossings
 
-Each reset alone leaves the other domain running. After ``hresetn`` alone the
-decoder keeps its copy of ``ITER_LIMIT``, ``OVERRIDE`` and ``DESC_THRESHOLD``
-until the register reset values reach it through the crossing, at most 6
-``hclk`` cycles plus 8 ``dec_clk`` cycles after ``hresetn`` rises. A frame
-decided in that time uses the old values. While ``hresetn`` is held low no
+A reset must be low for both of its times, because the other side of each
+crossing must see the reset's request or acknowledge and react to it. Below,
+``Td`` and ``Th`` are the ``dec_clk`` and ``hclk`` periods and ``tlow`` is the
+time that ``dec_rst_n`` was low. The figures hold for every ``hclk`` period
+that the block supports, and "Kanab-FEC decoder plan" derives them in its
+section "Clocks, resets and modes".
+
+Each reset alone leaves the other domain running. While ``hresetn`` is low no
 copy is made, so the decoder keeps working with the values it holds for as
-long as the bus stays in reset.
+long as the bus stays in reset. After ``hresetn`` rises alone the register
+reset values reach the decoder within 4 ``dec_clk`` cycles plus 5 ``hclk``
+cycles, and a frame decided before then can still use the old values.
 
 After ``dec_rst_n`` alone the bus side keeps its registers, the decoder's copy
 restarts at the reset values (8, no override, 384) and receives the registers
-again at most ``max(3 Td, 3 Th - tlow) + 8 Td + 3 Th`` after ``dec_rst_n``
-rises, where ``Td`` and ``Th`` are the ``dec_clk`` and ``hclk`` periods and
-``tlow`` is the time that ``dec_rst_n`` was low. A frame that starts in the
-first cycle after ``dec_rst_n`` rises, with its beats back to back, is
-decided on the 234th ``dec_clk`` edge after the rise at the earliest, and it
-is judged with the programmed values when that copy time is at most 232 Td.
-With the shortest reset this holds for any ``hclk`` period up to 38 ``dec_clk``
-periods (the plan derives both figures). At 10 ns and 25 ns the copy takes
-at most 19 ``dec_clk`` cycles.
+again at most ``max(3 Td, 4 Th - tlow) + 8 Td + 5 Th`` after ``dec_rst_n``
+rises. A frame that starts in the first cycle after ``dec_rst_n`` rises,
+with its beats back to back, is decided on the 234th ``dec_clk`` edge after
+the rise at the earliest, and it is judged with the programmed values when
+that copy time is at most 232 Td. With the shortest reset this holds for any
+``hclk`` period up to 32 ``dec_clk`` periods. At 10 ns and 25 ns the copy
+takes at most 255 ns, 26 ``dec_clk`` cycles.
 
 A decoder reset while ``hresetn`` is held low therefore leaves the decoder on
 the reset values until the bus comes out of reset. Frames decoded in that
@@ -361,9 +376,13 @@ accepts a transfer while the logic behind it is in reset: ``dmd_ready`` and
 ``fs_valid`` are low while the decoder is in reset, and the AHB slave is
 entirely in reset while ``hresetn`` is low.
 
-Crossing data registers have no reset. They change only on their source clock
-while no transfer is pending, so a reset on either side can never make the
-other side capture a mixed value.
+The held words of both crossings have no reset. Each is loaded on an edge of
+its source clock and offered on the next edge, and never loaded while it is
+offered. A reset that clears the source registers close to a load edge can
+leave a mix of old and cleared bits in the held word, but the same reset
+holds the offer low on the next edge and stops further loads, and after the
+reset a new word is loaded before any offer. The other side therefore never
+captures a mixed word.
 
 Scan
 ----
