@@ -224,17 +224,6 @@ Partial frames, beats after a frame's last data beat, and streams of several
 frames are built by the testbench from these files. ``kanab_model.run_stream``
 gives the expected results of any such stream.
 
-Readings of the plan
-~~~~~~~~~~~~~~~~~~~~
-
-- An enabled override replaces the decision even when the descriptor is
-  corrupt, so such a frame is decoded as the override format and is not
-  counted in ``DESC_ERRORS``. Case 28 depends on this reading.
-- A frame cut by ``dmd_sof`` during its descriptor counts as a partial frame,
-  as it does during its data.
-- Decisions are 0 when ``L = 0``, so an information bit that no window
-  determines always decodes as 0.
-
 Known limits of the code
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -287,8 +276,10 @@ Clocks, resets and drive
   low for four edges of its clock, because gate-level runs start from random
   states.
 - ``dec_rst_n`` is asserted and released between ``dec_clk`` edges.
-  ``hresetn`` is asserted and released just after an ``hclk`` edge. Every
-  reset in the runs is held for exactly its minimum low time.
+  ``hresetn`` is asserted and released just after an ``hclk`` edge.
+  ``dec_rst_n`` is held for 4 ``dec_clk`` periods (40 ns), which is below its
+  minimum of 2 ``hclk`` cycles (50 ns) at the bench's clocks, and ``hresetn``
+  for 4 ``hclk`` cycles, its minimum.
 - Every input changes 1 ns after the edge that the bench acts on, and the
   outputs are sampled at the edge. Inputs that change on the edge itself race
   the flip-flops behind the clock gates in a zero-delay simulation. In
@@ -314,12 +305,14 @@ Checks
   bit of each counter that is not 0 must be set.
 - ``LAST_FORMAT`` is read after every frame's decision and must hold the
   decided format, with the override applied, and the limit of that frame.
-- A value is taken to have crossed 31 ``dec_clk`` plus 7 ``hclk`` cycles after
-  it changed, which is the specified copy latency plus one cycle of each clock
-  for the alignment of the wait. A decision is taken to have come 300 cycles
-  after the frame's 1,000th beat, or after its last beat in a shorter frame.
-  No frame is decided within a copy latency of a register write or a reset,
-  so the limit and override of each frame are known.
+- A value is taken to have crossed 31 ``dec_clk`` plus 7 ``hclk`` cycles
+  (485 ns) after it changed. At the bench's clocks that covers both copy
+  latencies (370 ns for the settings and 400 ns for the counters) and one
+  cycle of each clock for the alignment of the wait. A decision is taken to
+  have come 300 cycles after the frame's 1,000th beat, or after its last
+  beat in a shorter frame. No frame is decided within a copy latency of a
+  register write or a reset, so the limit and override of each frame are
+  known.
 
 The port rules hold in every run:
 
@@ -427,32 +420,11 @@ The runs are the ``plusargs`` entries of ``design.json``. Each takes
      - ``hresetn`` in each of the 20 ``hclk`` cycles after an ``OVERRIDE``
        write, and every third ``dec_clk`` cycle around a count's crossing
 
-Readings of the interface
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The bench depends on these readings where ``interface.rst`` leaves a choice:
-
-- ``irq`` is a flip-flop of ``IRQ_STATUS & IRQ_ENABLE``. It changes on the
-  second edge after the edge that ends an ``IRQ_ENABLE`` write, and is low
-  two cycles after the read that cleared the last enabled bit.
-- ``LAST_FORMAT`` is written at every decision that is not a descriptor
-  error, dropped frames included, and under an override it holds the
-  override's format, 0 and 28 to 31 included.
-- A dropped frame or a corrupt descriptor is never counted as partial. The
-  bench sends at least 60 beats and leaves at least 300 cycles after such a
-  descriptor before the next ``dmd_sof``.
-- ``fs_valid`` stays high until its word is taken, as on any valid/ready
-  port.
-- ``ITER_LIMIT`` is saturated from the field ``hwdata[3:0]`` alone, so a
-  write of 0x10 stores 1.
-- The bench allows the descriptor decision to come between 50 and 300
-  cycles after the frame's eighth beat. The design registers it 223 cycles
-  after the edge that accepts that beat (plan, "Throughput"), and the
-  ``sweep_bus`` run places it there. The window's lower end is the bench's
-  own margin, not a figure of the design.
-
 Not covered: the wrap of the counters at 65,536, which needs that many
-frames, and scan shift (``scan_en`` high), which has its own simulation.
+frames, and scan shift (``scan_en`` high), which has its own simulation. The
+bench sends at least 60 beats and waits 300 cycles after a dropped or
+corrupt descriptor before the next ``dmd_sof``, so it never cuts such a frame
+before its decision. The loader's unit bench does.
 
 Figures
 ~~~~~~~
@@ -539,7 +511,8 @@ the top-level bench, so none was dropped.
      - the decoder's copies in every cycle for mixed values, copy latencies,
        resets at 48 offsets. In release 1.2 also each ``DESC_THRESHOLD``
        bit, saturation and the copy while the bus is held in reset
-     - settings copy 130.8 ns, counter copy 299.2 ns (bench limit 450 ns)
+     - at 89e11ff, settings copy 255.8 ns and counter copy 299.2 ns (bench
+       limit 450 ns, looser than the interface's 370 ns and 400 ns)
    * - ``fec_loader_tb``
      - channel words bit for bit after saturation, the ``dmd_ready`` rules,
        cuts while a decision is pending
@@ -555,19 +528,34 @@ the top-level bench, so none was dropped.
    * - ``fec_cfg_cross_tb``
      - the settings copy behind the decoder reset synchronizer, at random
        periods (``Th/Td`` from 0.5 to 40) and phases: the time from the rise
-       of ``dec_rst_n`` to the programmed value against the zero-delay bound
-       max(2 Td, 2 Th - tlow) + 6 Td + 2 Th of the plan, and with the bus
-       held in reset the reset values until ``hresetn`` rises and the
-       register value within max(2 Th, 2 Td - g) + 6 Td + 2 Th after it,
-       where g is the time from the rise of ``dec_rst_n`` to that of
-       ``hresetn``
-     - 21,000 trials with the bus running and 5,000 with it held in reset,
-       every one within its bound. 120.0 ns at 10 ns and 25 ns (bound
-       130 ns), the worst 151.4 Td at ``Th/Td`` = 39, the least margin
-       0.09 Td
+       of ``dec_rst_n``, held for at least 4 Td and 2 Th, to the programmed
+       value against the zero-delay bound max(2 Td, 3 Th - tlow) + 6 Td +
+       4 Th of the plan, and with the bus held in reset the reset values
+       until ``hresetn`` rises and a value written in the first cycle after
+       it within max(0, 5 Td - g) + 3 Td + 4 Th, where g is the time from the
+       rise of ``dec_rst_n`` to that of ``hresetn``
+     - at 89e11ff, 21,000 trials with the bus running and 5,000 with it held
+       in reset, every one within its bound. 174.0 ns at 10 ns and 25 ns
+       (bound 185 ns at the shortest reset), the worst 194.4 Td at
+       ``Th/Td`` = 39, the least margin 0.04 Td in both parts
 
 ``make unit`` took 18 s and ``make eco-unit`` 1 s (8708c46). The core
 bench's cases are written from the model into ``build/unit`` on each run.
+
+No committed bench checks the counter copy's figures at other clock
+periods, nor the settings copy after a write or after ``hresetn`` alone. We
+checked them at 89e11ff in simulations of each copy alone, at random periods
+(``Th/Td`` from 0.5 to 40) and phases, which are not committed. Over 1,500
+trials of the counter copy a count reached the copy within 0.973 of
+8 Td + 9 Th, the counts returned within 0.998 of 4 Td + 4 Th after
+``hresetn`` rose and within 0.996 of max(2 Td, 3 Th - tlow) + 4 Td + 3 Th
+after ``dec_rst_n`` rose, each reset held for its minimum or up to three
+cycles more. In 1,000 trials of the settings copy a write arrived within
+0.985 of 9 Td + 8 Th and the reset values within 3 Td + 4 Th of the rise of
+``hresetn``. With ``hresetn`` held for only 2 ``dec_clk`` cycles and
+``Th/Td`` from 0.5 to 0.75, the counter copy's bus side took a snapshot from
+before the reset in 12 of 400 trials, and in none with 3 ``dec_clk``
+cycles.
 
 Coverage
 --------
