@@ -2023,6 +2023,27 @@ module kanab_fec_tb;
     wait_quiet();
     check_counters("after a quiet decoder reset and one frame");
 
+    // Settings written after the copy that followed the reset
+    // The frame above was judged with that copy, so each write below needs a
+    // copy of its own. Each frame is queued after the bench's copy allowance
+    // and decided some 230 cycles after its first beat, so the write leads
+    // the decision by about six times the specified latency and a longer
+    // latency would still fit.
+    set_limit(2);
+    id = queue_case(find_distinct_case(1));
+    check_decision(id);
+    set_override(32'h100 | 32'd13);
+    id = queue_probe();
+    check_decision(id);
+    set_override(32'h0);
+    set_threshold(extra_score[0] + 1);
+    id = queue_threshold_frame(0);
+    check_decision(id);
+    set_limit(1);
+    set_threshold(THRESHOLD_RESET);
+    wait_quiet();
+    check_counters("after settings written after a decoder reset");
+
     // A threshold one above the case's correlation across a decoder reset,
     // with a read of it on the first hclk edge after the release. The
     // decoder restarts at 384, which would accept the case, and must take
