@@ -1049,45 +1049,26 @@ count from it. The tree, its check and the routed figures are in
 Releases
 --------
 
-Release 1.1 is frozen: its RTL, constraints, configuration and scripts stay as
-they are, and ``make`` rebuilds its routed database from them. Release 1.2 is
-release 1.1 with one functional change, the descriptor decision's
-programmable acceptance bound (``DESC_THRESHOLD``, see "Frame handling" and
-``interface.rst``), made as an ECO on release 1.1's routed database.
+Release 1.3 is laid out anew from the RTL, and ``make signoff`` signs off
+that one layout.
 
-- The RTL and testbench changes stand as patches in ``eco/``. ``make
-  eco-source`` applies them to a copy of ``rtl/`` and ``tb/`` under
-  ``build/eco/src``, and that copy is synthesized for sky130 and IHP. The
-  patched synthesis serves the equivalence proof, the IHP reference and as a
-  guide, and is not laid out.
-- In the RTL the register is ``u_regs.ctrl_desc_threshold`` on the register
-  file's gated clock, reset to 384. The configuration copy
-  ``u_regs.u_cfg_cross`` widens from 10 to 22 bits (``held`` and
-  ``dst_data`` bits 21:10), and its decoder-side reset value holds 384 in
-  those bits. The descriptor compares ``best_score`` with the copied field as
-  a signed 13-bit value.
-- ``flow/threshold_eco.tcl`` makes the change on the routed database, written
-  against release 1.1's nets, found from register names and ports: 12 bus
-  registers with their write enable, saturation and hold multiplexers, a
-  read term ORed in at the D pin of each ``hrdata[11:0]`` register, 12
-  ``held`` and 12 ``dst_data`` registers on the copy's own enables, and the
-  compare, which replaces the three cells of the constant compare with 384.
-  Every start cell keeps its place.
-- New registers are scan registers on the clock net of their counterparts
-  (the register file's gated clock, ``hclk`` and the free ``dec_clk`` tree),
-  with reset and scan enable from their own domain's trees. The bus
-  registers join the ``hclk`` chain and the decoder copy joins one
-  ``dec_clk`` chain.
-- The ECO has its own sign-off configuration, ``signoff/kanab_fec_eco.toml``,
-  with the same limits, a ``[frozen]`` table and targets of its own. The
-  run records are ``runs/12_release_1_2_eco.rst`` and, for the release run
-  of commit f92b459, ``runs/13_release_1_2.rst``.
-- The bus registers' clock branches have the leaves' depth: the field
-  registers hang on a trunk fed from the leaves' own input, and the
-  ``held`` registers' branch starts one level above their leaf, so that the
-  field registers, which are ``hclk`` port registers, stand within 2% of the
-  period of the port registers' mean arrival.
-- Release 1.2.1 is commit 3e1a003. It keeps release 1.2's RTL, scripts and
-  both layouts (equal SHA-256 in ``runs/14``) and adds bench runs, unit
-  benches, proofs and own checks, with the derivation of the settings copy
-  above.
+- ``rtl/`` holds release 1.2's programmable acceptance bound
+  (``DESC_THRESHOLD``, see "Frame handling"), which release 1.2 added as an
+  ECO, and the testbench and unit benches test it directly.
+- Both copies load their held word on one edge and offer it on the next, and
+  the counter copy's bus side resets its acknowledge high ("Copies between the
+  clocks").
+- The outer engine's checks are disabled while the decoder is in reset and
+  the metric range check skips the pass start edge. The engine and lane take
+  the decoder reset for the checks alone, and the synthesized netlist does
+  not change.
+- Each clock gate is placed at the centre of its registers before the clock
+  tree is built (``floorplan.rst``).
+
+Earlier releases stand at their commits: release 1.1 at 385d218, release 1.2
+at f92b459 and release 1.2.1 at 3e1a003. Release 1.2 was release 1.1's routed
+database with the threshold ECO. Its patches, script and configuration
+(``eco/``, ``flow/threshold_eco.tcl``, ``flow/threshold_eco.mk``,
+``tools/eco.mk``, ``signoff/kanab_fec_eco.toml`` and
+``signoff/kanab_fec_eco_frozen.toml``) stay in the tree, outside the build
+and CI, and run at 3e1a003 (``runs/12`` to ``runs/14``).
