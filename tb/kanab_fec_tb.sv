@@ -948,11 +948,56 @@ module kanab_fec_tb;
     end
   endtask
 
-  // COPY LATENCY
-  // A value crosses between the domains within 30 dec_clk plus 6 hclk cycles;
-  // one cycle of each is added for the alignment of the wait to the edges.
+  // COPY LATENCIES
+  // The interface's figures, with one late edge at each synchronizer, since
+  // the bench also runs on netlists.
+
+  // Settings copy latency after a write (interface, Registers)
+  function automatic real settings_copy_ns();
+    return 12 * dec_period_ns + 10 * HCLK_PERIOD_NS;
+  endfunction
+
+  // Counter copy latency (interface, Counters and interrupt)
+  function automatic real count_copy_ns();
+    return 10 * dec_period_ns + 12 * HCLK_PERIOD_NS;
+  endfunction
+
+  // Register reset values at the decoder after hresetn rises alone
+  // (interface, Resets)
+  function automatic real bus_reset_copy_ns();
+    return 4 * dec_period_ns + 5 * HCLK_PERIOD_NS;
+  endfunction
+
+  // Registers at the decoder after dec_rst_n rises alone, low for low_ns
+  // (interface, Resets)
+  function automatic real decoder_reset_copy_ns(real low_ns);
+    real first = 3 * dec_period_ns > 4 * HCLK_PERIOD_NS - low_ns ? 3 * dec_period_ns : 4 * HCLK_PERIOD_NS - low_ns;
+    return first + 8 * dec_period_ns + 5 * HCLK_PERIOD_NS;
+  endfunction
+
+  // MINIMUM RESETS
+  // Interface, Resets. hresetn is released on an hclk edge, so it is held
+  // for whole hclk cycles.
+  function automatic real decoder_reset_low_ns();
+    return 4 * dec_period_ns > 2 * HCLK_PERIOD_NS ? 4 * dec_period_ns : 2 * HCLK_PERIOD_NS;
+  endfunction
+
+  function automatic int bus_reset_edges();
+    return 4 * dec_period_ns > 4 * HCLK_PERIOD_NS ? int'($ceil(4 * dec_period_ns / HCLK_PERIOD_NS)) : 4;
+  endfunction
+
+  // A value is taken to have crossed after the longest of the copy figures,
+  // with one cycle of each clock for the alignment of the wait to the edges.
+  function automatic real copy_allowance_ns();
+    real longest = settings_copy_ns();
+    if (count_copy_ns() > longest) longest = count_copy_ns();
+    if (bus_reset_copy_ns() > longest) longest = bus_reset_copy_ns();
+    if (decoder_reset_copy_ns(decoder_reset_low_ns()) > longest) longest = decoder_reset_copy_ns(decoder_reset_low_ns());
+    return longest + dec_period_ns + HCLK_PERIOD_NS;
+  endfunction
+
   task automatic wait_copy();
-    #(31 * dec_period_ns + 7 * HCLK_PERIOD_NS);
+    #(copy_allowance_ns());
   endtask
 
   task automatic wait_dec_cycles(int count);
@@ -1082,7 +1127,7 @@ module kanab_fec_tb;
     #(dec_period_ns * fraction);
     dec_rst_n = 1'b0;
     decoder_reset_bookkeeping();
-    #(4 * dec_period_ns);
+    #(decoder_reset_low_ns());
     dec_rst_n = 1'b1;
   endtask
 
@@ -1100,14 +1145,14 @@ module kanab_fec_tb;
     current_threshold = THRESHOLD_RESET;
   endfunction
 
-  // Holds hresetn low for exactly four hclk edges and returns at the edge
-  // that releases it, so that the caller can start a transfer at once.
+  // Holds hresetn low for exactly its minimum and returns at the edge that
+  // releases it, so that the caller can start a transfer at once.
   task automatic pulse_bus_reset();
     @(posedge hclk);
     hresetn <= #(DRIVE_DELAY_NS) 1'b0;
     bus_drive_idle();
     bus_reset_bookkeeping();
-    repeat (4) @(posedge hclk);
+    repeat (bus_reset_edges()) @(posedge hclk);
     hresetn <= #(DRIVE_DELAY_NS) 1'b1;
   endtask
 
@@ -1901,7 +1946,7 @@ module kanab_fec_tb;
     source_gap_percent = 0;
     sink_ready_percent = 100;
     id = queue_case(find_distinct_case(1));
-    #(4 * dec_period_ns);
+    #(decoder_reset_low_ns());
     dec_rst_n = 1'b1;
   endtask
 
@@ -1953,6 +1998,13 @@ module kanab_fec_tb;
   // threshold write there applies to the case.
   task automatic pulse_decoder_reset_with_access(int number, bus_op_t op, output int id);
     realtime release_ns;
+
+    // The case is judged with the programmed values only if the copy comes
+    // before its decision, 233 cycles after the release at the earliest
+    if (decoder_reset_copy_ns(decoder_reset_low_ns()) > 232 * dec_period_ns) begin
+      fail($sformatf("the copy after a decoder reset may take %0.1f ns, after the first frame's decision",
+                     decoder_reset_copy_ns(decoder_reset_low_ns())));
+    end
     @(posedge dec_clk);
     #(dec_period_ns * random_fraction());
     dec_rst_n = 1'b0;
@@ -1967,11 +2019,11 @@ module kanab_fec_tb;
     sink_ready_percent = 100;
     if (op.write && op.address[11:2] == REG_DESC_THRESHOLD[11:2]) current_threshold = threshold_written(op.data);
     id = queue_case(number);
-    release_ns = $realtime + 4 * dec_period_ns;
+    release_ns = $realtime + decoder_reset_low_ns();
     bus_results.delete();
     fork
       begin
-        #(4 * dec_period_ns);
+        #(decoder_reset_low_ns());
         dec_rst_n = 1'b1;
       end
       begin
@@ -2027,8 +2079,8 @@ module kanab_fec_tb;
     // The frame above was judged with that copy, so each write below needs a
     // copy of its own. Each frame is queued after the bench's copy allowance
     // and decided some 230 cycles after its first beat, so the write leads
-    // the decision by about six times the specified latency and a longer
-    // latency would still fit.
+    // the decision by about seven times the settings copy latency and a
+    // longer latency would still fit.
     set_limit(2);
     id = queue_case(find_distinct_case(1));
     check_decision(id);
@@ -2094,10 +2146,10 @@ module kanab_fec_tb;
     bus_reset_bookkeeping();
     if (op.write && op.address[11:2] == REG_DESC_THRESHOLD[11:2]) current_threshold = threshold_written(op.data);
     source_gap_percent = 0;
-    release_ns = $realtime + 4 * HCLK_PERIOD_NS + DRIVE_DELAY_NS;
+    release_ns = $realtime + bus_reset_edges() * HCLK_PERIOD_NS + DRIVE_DELAY_NS;
     source_start_ns = release_ns;
     id = queue_threshold_frame(number);
-    repeat (4) @(posedge hclk);
+    repeat (bus_reset_edges()) @(posedge hclk);
     hresetn <= #(DRIVE_DELAY_NS) 1'b1;
     bus_results.delete();
     bus_ops.push_back(op);
@@ -2241,11 +2293,11 @@ module kanab_fec_tb;
       id = queue_case(find_distinct_case(1));
       fork
         begin
-          #(4 * dec_period_ns);
+          #(decoder_reset_low_ns());
           dec_rst_n = 1'b1;
         end
         begin
-          repeat (4) @(posedge hclk);
+          repeat (bus_reset_edges()) @(posedge hclk);
           hresetn <= #(DRIVE_DELAY_NS) 1'b1;
           bus_ops.push_back(bus_op(1'b1, REG_CTRL, 32'h1));
           bus_run();
@@ -2387,11 +2439,11 @@ module kanab_fec_tb;
       sink_ready_percent = 100;
       fork
         begin
-          #(4 * dec_period_ns);
+          #(decoder_reset_low_ns());
           dec_rst_n = 1'b1;
         end
         begin
-          repeat (4) @(posedge hclk);
+          repeat (bus_reset_edges()) @(posedge hclk);
           hresetn <= #(DRIVE_DELAY_NS) 1'b1;
         end
       join
@@ -2450,7 +2502,9 @@ module kanab_fec_tb;
         if (wrong || returned < 0) begin
           fail($sformatf("%s read back to back after a long bus reset:%s; expected 0 then %s", name, shown,
                          register == REG_PARTIAL_FRAMES ? $sformatf("%0d", final_value) : $sformatf("%0h", final_value)));
-        end else if ((2 + 2 * returned) * HCLK_PERIOD_NS > 31 * dec_period_ns + 7 * HCLK_PERIOD_NS) begin
+        end else if (2 * returned * HCLK_PERIOD_NS > count_copy_ns()) begin
+          // Read i samples the copy 2 + 2i hclk cycles after the release, so
+          // the copy still held 0 at 2 x returned cycles.
           fail($sformatf("%s returned to its count only in read %0d after a long bus reset", name, returned));
         end
       end
@@ -2603,7 +2657,7 @@ module kanab_fec_tb;
     int first;
     int last;
     logic [31:0] value;
-    copy_cycles = 31 + int'($ceil(7 * HCLK_PERIOD_NS / dec_period_ns));
+    copy_cycles = int'($ceil((settings_copy_ns() + dec_period_ns + HCLK_PERIOD_NS) / dec_period_ns));
     newest_offset_new = -1000;
     oldest_offset_old = 1000;
     source_gap_percent = 0;

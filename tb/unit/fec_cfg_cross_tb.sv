@@ -174,12 +174,36 @@ module fec_cfg_cross_tb;
     start_clocks(dec_period_ps, bus_period_ps);
   endtask
 
-  // The minimum low time (4 dec_clk and 2 hclk cycles) with a quarter of the
-  // trials, otherwise up to three bus cycles more, where the bus side's
-  // acknowledge falls last.
+  // BOUNDS
+  // The plan's zero-delay figures, because no synchronizer here has a late
+  // edge.
+
+  // Minimum low time of dec_rst_n (interface, Resets)
+  function automatic realtime shortest_low_time(realtime dec_period, realtime bus_period);
+    return 4 * dec_period > 2 * bus_period ? 4 * dec_period : 2 * bus_period;
+  endfunction
+
+  // Settings copy after a write (plan, Settings copy)
+  function automatic realtime write_bound(realtime dec_period, realtime bus_period);
+    return 9 * dec_period + 8 * bus_period;
+  endfunction
+
+  // Registers at the decoder after dec_rst_n rises alone (plan, Settings copy)
+  function automatic realtime decoder_reset_bound(realtime dec_period, realtime bus_period, realtime low_time);
+    realtime first = 2 * dec_period > 3 * bus_period - low_time ? 2 * dec_period : 3 * bus_period - low_time;
+    return first + 6 * dec_period + 4 * bus_period;
+  endfunction
+
+  // A write at the first edge after hresetn rises, gap after dec_rst_n rose
+  // (plan, Settings copy)
+  function automatic realtime bus_reset_bound(realtime dec_period, realtime bus_period, realtime gap);
+    return (5 * dec_period > gap ? 5 * dec_period - gap : 0.0) + 3 * dec_period + 4 * bus_period;
+  endfunction
+
+  // The minimum low time with a quarter of the trials, otherwise up to three
+  // bus cycles more, where the bus side's acknowledge falls last.
   function automatic realtime draw_low_time(realtime dec_period, realtime bus_period);
-    realtime shortest;
-    shortest = 4 * dec_period > 2 * bus_period ? 4 * dec_period : 2 * bus_period;
+    realtime shortest = shortest_low_time(dec_period, bus_period);
     if ($urandom_range(0, 3) == 0) return shortest;
     return shortest + picoseconds($urandom_range(0, int'(3000 * bus_period)));
   endfunction
@@ -229,7 +253,7 @@ module fec_cfg_cross_tb;
     write_register(value);
 
     // Reset at a random point of the copy's handshake
-    #(picoseconds($urandom_range(0, int'(1000 * (8 * bus_period + 12 * dec_period)))));
+    #(picoseconds($urandom_range(0, int'(1000 * write_bound(dec_period, bus_period)))));
     watch("decoder reset", decoder_value, RESET_VALUE);
     dec_pin_n = 1'b0;
     #(0.001);
@@ -240,8 +264,7 @@ module fec_cfg_cross_tb;
     released = $realtime;
     watch("after the decoder reset", RESET_VALUE, value);
 
-    bound = (2 * dec_period > 3 * bus_period - low_time ? 2 * dec_period : 3 * bus_period - low_time)
-            + 6 * dec_period + 4 * bus_period;
+    bound = decoder_reset_bound(dec_period, bus_period, low_time);
     wait_copy(value, released, bound + 10 * bus_period + 10 * dec_period, taken);
     record(0, taken, bound, dec_period, bus_period, nominal);
     #(2 * bus_period);
@@ -267,7 +290,7 @@ module fec_cfg_cross_tb;
     old_value = new_value(register_value);
     watching = 0;
     write_register(old_value);
-    wait_copy(old_value, $realtime, 8 * bus_period + 12 * dec_period, taken);
+    wait_copy(old_value, $realtime, write_bound(dec_period, bus_period), taken);
     #(picoseconds($urandom_range(0, int'(1000 * (4 * bus_period + 6 * dec_period)))));
 
     // The decoder keeps its copy while the bus alone is in reset
@@ -304,7 +327,7 @@ module fec_cfg_cross_tb;
       write_register(value);
     join_none
 
-    bound = (5 * dec_period > gap ? 5 * dec_period - gap : 0.0) + 3 * dec_period + 4 * bus_period;
+    bound = bus_reset_bound(dec_period, bus_period, gap);
     wait_copy(value, bus_released, bound + 10 * bus_period + 10 * dec_period, taken);
     record(1, taken, bound, dec_period, bus_period, 0);
     wait fork;
@@ -355,7 +378,8 @@ module fec_cfg_cross_tb;
 
     $display("FIGURE cfg_cross_trials %0d decoder reset (%0d at Td 10 ns, Th 25 ns), %0d with the bus held in reset",
              measured[0], nominal_trials, measured[1]);
-    $display("FIGURE cfg_cross_nominal_latency_ns %0.3f (Td 10 ns, Th 25 ns, bound 195 ns)", nominal_worst_ns);
+    $display("FIGURE cfg_cross_nominal_latency_ns %0.3f (Td 10 ns, Th 25 ns, bound %0.0f ns at the shortest reset)",
+             nominal_worst_ns, decoder_reset_bound(10.0, 25.0, shortest_low_time(10.0, 25.0)));
     $display("FIGURE cfg_cross_latency_max_td %0.2f (trial %0d, Th/Td %0.2f)", worst_td[0], worst_trial[0], worst_ratio[0]);
     $display("FIGURE cfg_cross_margin_min_ns %0.3f (%0.2f Td, trial %0d)", margin_ns[0], margin_td[0], margin_trial[0]);
     $display("FIGURE cfg_cross_bus_reset_latency_max_td %0.2f (trial %0d, Th/Td %0.2f)", worst_td[1], worst_trial[1], worst_ratio[1]);

@@ -7,14 +7,28 @@ module fec_regs_reset_tb;
   localparam realtime BUS_PERIOD = 25.0;
 
   // LIMITS
-  // Copy latency of a counter read and of a register write
-  localparam realtime COPY_LIMIT = 30 * DEC_PERIOD + 6 * BUS_PERIOD;
+  // Figures with one late edge at each synchronizer, because the race model
+  // delays the crossings' resets as a layout would.
 
-  // Register reset values at the decoder after hresetn rises, and the
-  // settings after a decoder reset alone (decoder_reset_limit). Both are the
-  // figures of the copy that loaded and offered on one edge, kept until the
-  // copy that offers on the next edge has figures of its own.
-  localparam realtime BUS_RESET_SETTINGS_LIMIT = 6 * BUS_PERIOD + 8 * DEC_PERIOD;
+  // Settings copy latency after a write (interface, Registers)
+  localparam realtime SETTINGS_COPY_LIMIT = 12 * DEC_PERIOD + 10 * BUS_PERIOD;
+
+  // Counter copy latency, the oldest a counter read may be (interface,
+  // Counters and interrupt)
+  localparam realtime COUNT_COPY_LIMIT = 10 * DEC_PERIOD + 12 * BUS_PERIOD;
+
+  // Register reset values at the decoder after hresetn rises alone
+  // (interface, Resets)
+  localparam realtime BUS_RESET_SETTINGS_LIMIT = 4 * DEC_PERIOD + 5 * BUS_PERIOD;
+
+  // Both copies settled, with two hclk cycles for the reads
+  localparam realtime COPY_WAIT = (SETTINGS_COPY_LIMIT > COUNT_COPY_LIMIT ? SETTINGS_COPY_LIMIT : COUNT_COPY_LIMIT)
+                                  + 2 * BUS_PERIOD;
+
+  // Minimum low times (interface, Resets). Four hclk cycles also cover four
+  // dec_clk cycles at these clocks.
+  localparam realtime DECODER_RESET_MIN = 4 * DEC_PERIOD > 2 * BUS_PERIOD ? 4 * DEC_PERIOD : 2 * BUS_PERIOD;
+  localparam int      BUS_RESET_EDGES = 4;
 
   // RACE MODEL
   // A source register cleared by a reset is unknown this long either side of
@@ -283,12 +297,14 @@ module fec_regs_reset_tb;
   endtask
 
   realtime bus_release = -1.0e9;
+  realtime decoder_release = -1.0e9;
   always @(posedge hresetn) bus_release = $realtime;
+  always @(posedge dec_pin_n) decoder_release = $realtime;
 
   // A copy read at sampled must hold a value that the decoder held within
   // the copy latency before, or 0 within the copy latency after a bus reset.
   function automatic bit held_recently(int source, logic [15:0] value, realtime sampled);
-    realtime limit = COPY_LIMIT + slips_after(sampled - COPY_LIMIT - 2 * BUS_PERIOD);
+    realtime limit = COUNT_COPY_LIMIT + slips_after(sampled - COUNT_COPY_LIMIT - 2 * BUS_PERIOD);
     realtime finish;
     if (value == '0 && sampled - bus_release <= limit) return 1'b1;
     for (int i = 0; i < history[source].size(); i++) begin
@@ -596,16 +612,20 @@ module fec_regs_reset_tb;
     return value;
   endfunction
 
+  realtime worst_write_settings = 0;
+
   // Writes the three registers and waits until the decoder holds them
   task automatic program_settings(logic [21:0] value);
     realtime written;
+    realtime taken;
     watch(decoder_settings, value, 1);
     write_word(REG_CTRL, {28'd0, value[3:0]});
     write_word(REG_OVERRIDE, {23'd0, value[9], 3'd0, value[8:4]});
     write_word(REG_THRESHOLD, {20'd0, value[21:10]});
     run_queue();
     written = $realtime;
-    wait_settings(value, written, COPY_LIMIT, "register write", written);
+    wait_settings(value, written, SETTINGS_COPY_LIMIT, "register write", taken);
+    if (taken > worst_write_settings) worst_write_settings = taken;
     watch(value, value);
   endtask
 
@@ -640,7 +660,7 @@ module fec_regs_reset_tb;
     edge_time = $realtime + BUS_PERIOD * (3 + $urandom_range(0, BUS_LOOP_EDGES - 1));
     offset = ($urandom_range(0, 2000) / 1000.0 - 1.0) * FALL_SPREAD;
     with_decoder_reset = trial % 5 == 4;
-    low_edges = with_decoder_reset ? $urandom_range(10, 16) : trial % 4 == 3 ? $urandom_range(5, 12) : 4;
+    low_edges = with_decoder_reset ? $urandom_range(10, 16) : trial % 4 == 3 ? $urandom_range(5, 12) : BUS_RESET_EDGES;
     watch(programmed, SETTINGS_RESET);
 
     #(edge_time - WINDOW - $realtime);
@@ -657,7 +677,7 @@ module fec_regs_reset_tb;
       repeat (offset < 0 ? low_edges - 1 : low_edges) @(posedge hclk);
       if (with_decoder_reset) begin
         repeat (2) @(posedge hclk);
-        decoder_reset(4, $urandom_range(100, 900) / 1000.0);
+        decoder_reset($urandom_range(100, 900) / 1000.0);
         trials_with_decoder_reset++;
       end
     join
@@ -674,7 +694,8 @@ module fec_regs_reset_tb;
         run_queue();
       end
       begin
-        wait_settings(SETTINGS_RESET, bus_release, BUS_RESET_SETTINGS_LIMIT, "after hresetn rose", taken);
+        wait_settings(SETTINGS_RESET, bus_release, bus_reset_settings_limit(bus_release - decoder_release),
+                      "after hresetn rose", taken);
         if (taken > worst_bus_reset_settings) worst_bus_reset_settings = taken;
         watch(SETTINGS_RESET, SETTINGS_RESET);
       end
@@ -697,7 +718,7 @@ module fec_regs_reset_tb;
     realtime     offset;
     realtime     finish;
     realtime     taken;
-    int          low_edges;
+    realtime     low_time;
     logic [11:0] register;
     logic [21:0] programmed;
 
@@ -709,7 +730,7 @@ module fec_regs_reset_tb;
     end
     if (count[PARTIAL] == 0) pulse_event(PARTIAL);
     pulse_decision(5'($urandom_range(1, 27)), 4'($urandom_range(1, 8)));
-    #(COPY_LIMIT + 2 * BUS_PERIOD);
+    #(COPY_WAIT);
     expect_counts("before the reset");
     clear_status();
     cleared = count;
@@ -723,8 +744,9 @@ module fec_regs_reset_tb;
     edge_time = $realtime + DEC_PERIOD * (8 + $urandom_range(0, DEC_LOOP_EDGES - 1));
     bus_edge_target = edge_time + BUS_EDGE_LAG;
     offset = ($urandom_range(0, 2000) / 1000.0 - 1.0) * FALL_SPREAD;
-    low_edges = trial % 4 == 3 ? $urandom_range(5, 10) : 4;
-    finish = edge_time + (low_edges + 3) * DEC_PERIOD + COPY_LIMIT + 6 * BUS_PERIOD;
+    low_time = DECODER_RESET_MIN;
+    if (trial % 4 == 3) low_time += $urandom_range(100, 5900) / 1000.0 * DEC_PERIOD;
+    finish = edge_time + low_time + 3 * DEC_PERIOD + COUNT_COPY_LIMIT + 6 * BUS_PERIOD;
     register = REG_DONE + 12'(4 * (trial % 5));
 
     fork
@@ -742,8 +764,7 @@ module fec_regs_reset_tb;
         force_counts(settled);
         set_last(5'd0, 4'd0);
         decoder_crossing_lag = 0;
-        repeat (offset < 0 ? low_edges - 1 : low_edges) @(posedge dec_clk);
-        #($urandom_range(100, 900) / 1000.0 * DEC_PERIOD);
+        #(edge_time + offset + low_time - $realtime);
         dec_pin_n = 1'b1;
         release_counts();
       end
@@ -768,13 +789,12 @@ module fec_regs_reset_tb;
   endtask
 
   // RESETS AT THEIR MINIMUM
-  task automatic decoder_reset(int edges, real fraction);
+  task automatic decoder_reset(real fraction);
     @(posedge dec_clk);
     #(fraction * DEC_PERIOD);
     dec_pin_n = 1'b0;
     set_last(5'd0, 4'd0);
-    repeat (edges) @(posedge dec_clk);
-    #(fraction * DEC_PERIOD);
+    #(DECODER_RESET_MIN);
     dec_pin_n = 1'b1;
   endtask
 
@@ -793,10 +813,16 @@ module fec_regs_reset_tb;
   endtask
 
   // Settings at the decoder after a decoder reset alone, from the release of
-  // the pin: max(3 Td, 3 Th - tlow) + 8 Td + 3 Th
+  // the pin (interface, Resets)
   function automatic realtime decoder_reset_limit(realtime low_time);
-    realtime first = 3 * DEC_PERIOD > 3 * BUS_PERIOD - low_time ? 3 * DEC_PERIOD : 3 * BUS_PERIOD - low_time;
-    return first + 8 * DEC_PERIOD + 3 * BUS_PERIOD;
+    realtime first = 3 * DEC_PERIOD > 4 * BUS_PERIOD - low_time ? 3 * DEC_PERIOD : 4 * BUS_PERIOD - low_time;
+    return first + 8 * DEC_PERIOD + 5 * BUS_PERIOD;
+  endfunction
+
+  // Register reset values at the decoder after hresetn rises, gap after a
+  // decoder reset ended (plan, Settings copy)
+  function automatic realtime bus_reset_settings_limit(realtime gap);
+    return (7 * DEC_PERIOD > gap ? 7 * DEC_PERIOD - gap : 0.0) + BUS_RESET_SETTINGS_LIMIT;
   endfunction
 
   task automatic minimum_resets();
@@ -811,7 +837,7 @@ module fec_regs_reset_tb;
     write_irq_enable(4'hF);
     pulse_event(DONE, 2);
     pulse_decision(5'd7, 4'd3);
-    #(COPY_LIMIT + 2 * BUS_PERIOD);
+    #(COPY_WAIT);
     expect_counts("before hresetn alone");
     clear_status();
 
@@ -819,7 +845,7 @@ module fec_regs_reset_tb;
     watch(programmed, SETTINGS_RESET);
     @(posedge hclk);
     #1 hresetn = 1'b0;
-    repeat (4) @(posedge hclk);
+    repeat (BUS_RESET_EDGES) @(posedge hclk);
     #1 hresetn = 1'b1;
     write_word(REG_IRQ_ENABLE, 32'h5);
     read_word(REG_IRQ_ENABLE);
@@ -833,7 +859,7 @@ module fec_regs_reset_tb;
         || readings[first + 2].data !== 32'h0 || readings[first + 3].data !== 32'd384) begin
       fail($sformatf("IRQ_ENABLE, CTRL, OVERRIDE and DESC_THRESHOLD after hresetn alone read%s", readings_text(first)));
     end
-    #(COPY_LIMIT);
+    #(COPY_WAIT);
     if (decoder_settings !== SETTINGS_RESET) fail("reset values not at the decoder after hresetn alone");
     if (irq !== 1'b1) fail("irq low after hresetn alone with FRAMES_DONE and IRQ_ENABLE.DONE set");
     foreach (expected[i]) expected[i] = count[i] != 0;
@@ -853,8 +879,7 @@ module fec_regs_reset_tb;
     set_last(5'd0, 4'd0);
     fork
       begin
-        repeat (4) @(posedge dec_clk);
-        #(0.4 * DEC_PERIOD);
+        #(DECODER_RESET_MIN);
         dec_pin_n = 1'b1;
         fall = $realtime - fall;
         wait_settings(programmed, $realtime, decoder_reset_limit(fall), "after dec_rst_n alone", taken);
@@ -871,7 +896,7 @@ module fec_regs_reset_tb;
         end
       end
     join
-    #(COPY_LIMIT + 2 * BUS_PERIOD);
+    #(COPY_WAIT);
     expect_status_counts(expected, "dec_rst_n alone");
     expect_counts("after dec_rst_n alone");
 
@@ -879,7 +904,7 @@ module fec_regs_reset_tb;
     for (int order = 0; order < 2; order++) begin
       pulse_event(DROPPED);
       pulse_event(DONE, 2);
-      #(COPY_LIMIT + 2 * BUS_PERIOD);
+      #(COPY_WAIT);
       clear_status();
       watch(programmed, SETTINGS_RESET);
       fork
@@ -888,18 +913,18 @@ module fec_regs_reset_tb;
           if (order == 1) #(2 * BUS_PERIOD + 1);
           else #1;
           hresetn = 1'b0;
-          repeat (4) @(posedge hclk);
+          repeat (BUS_RESET_EDGES) @(posedge hclk);
           #1 hresetn = 1'b1;
           write_irq_enable(4'hF);
         end
         begin
           @(posedge hclk);
           if (order == 0) #(BUS_PERIOD + 3.7);
-          decoder_reset(4, 0.6);
+          decoder_reset(0.6);
         end
         event_after_decoder_reset(DONE);
       join
-      #(COPY_LIMIT + 2 * BUS_PERIOD);
+      #(COPY_WAIT);
       if (decoder_settings !== SETTINGS_RESET) fail($sformatf("both resets, order %0d: decoder settings %s", order,
                                                                settings_text(decoder_settings)));
       expected = '{1, 0, 0, 0};
@@ -932,18 +957,18 @@ module fec_regs_reset_tb;
       begin
         @(posedge hclk);
         #1 hresetn = 1'b0;
-        repeat (4) @(posedge hclk);
+        repeat (BUS_RESET_EDGES) @(posedge hclk);
         #1 hresetn = 1'b1;
         write_irq_enable(4'hF);
       end
-      decoder_reset(4, 0.5);
+      decoder_reset(0.5);
     join
     watch(SETTINGS_RESET, SETTINGS_RESET);
 
     // Two partial frames and a dropped format 14 frame
     pulse_event(PARTIAL, 2);
     pulse_decision(5'd14, 4'd8);
-    #(COPY_LIMIT + 2 * BUS_PERIOD);
+    #(COPY_WAIT);
     expect_read(REG_PARTIAL, 32'd2, "before the long bus reset");
     expect_read(REG_LAST_FORMAT, 32'h80E, "before the long bus reset");
     expect_read(REG_IRQ_STATUS, 32'hA, "before the long bus reset");
@@ -987,9 +1012,9 @@ module fec_regs_reset_tb;
       if (changed || returned < 0) begin
         fail($sformatf("%s read back to back after a long bus reset:%s; expected 0 then %s", register_name(register),
                        shown, register == REG_PARTIAL ? "16" : "817"));
-      end else if (returned > COPY_LIMIT) begin
+      end else if (returned > COUNT_COPY_LIMIT) begin
         fail($sformatf("%s returned to its count %0.1f ns after hresetn rose, limit %0.1f ns", register_name(register),
-                       returned, COPY_LIMIT));
+                       returned, COUNT_COPY_LIMIT));
       end
       if (returned > worst_count_return) worst_count_return = returned;
     end
@@ -1003,12 +1028,12 @@ module fec_regs_reset_tb;
       begin
         @(posedge hclk);
         #1 hresetn = 1'b0;
-        repeat (4) @(posedge hclk);
+        repeat (BUS_RESET_EDGES) @(posedge hclk);
         #1 hresetn = 1'b1;
       end
-      decoder_reset(4, 0.5);
+      decoder_reset(0.5);
     join
-    #(COPY_LIMIT + 2 * BUS_PERIOD);
+    #(COPY_WAIT);
     clear_status();
     watch(SETTINGS_RESET, SETTINGS_RESET);
   endtask
@@ -1042,8 +1067,8 @@ module fec_regs_reset_tb;
       if (taken < 0) fail($sformatf("FRAMES_DONE never read %0d", value));
       else if (taken > worst_count_copy) worst_count_copy = taken;
     end
-    if (worst_count_copy > COPY_LIMIT) begin
-      fail($sformatf("counter copy took %0.1f ns, limit %0.1f ns", worst_count_copy, COPY_LIMIT));
+    if (worst_count_copy > COUNT_COPY_LIMIT) begin
+      fail($sformatf("counter copy took %0.1f ns, limit %0.1f ns", worst_count_copy, COUNT_COPY_LIMIT));
     end
   endtask
 
@@ -1078,9 +1103,10 @@ module fec_regs_reset_tb;
       begin
         #($urandom_range(200_000, 700_000) / 1000.0);
         fork
+          // Each held from its minimum to about twice that
           if (kind != 1) begin
             hresetn = 1'b0;
-            repeat ($urandom_range(4, 8)) @(posedge hclk);
+            repeat ($urandom_range(BUS_RESET_EDGES + 1, 2 * BUS_RESET_EDGES)) @(posedge hclk);
             #1 hresetn = 1'b1;
             bus_reset_done = 1;
           end
@@ -1088,15 +1114,14 @@ module fec_regs_reset_tb;
             if (kind == 2) #($urandom_range(0, 60_000) / 1000.0);
             dec_pin_n = 1'b0;
             set_last(5'd0, 4'd0);
-            repeat ($urandom_range(4, 8)) @(posedge dec_clk);
-            #($urandom_range(100, 900) / 1000.0 * DEC_PERIOD);
+            #(DECODER_RESET_MIN * (1.0 + $urandom_range(0, 1000) / 1000.0));
             dec_pin_n = 1'b1;
           end
         join
       end
     join
 
-    #(COPY_LIMIT + 2 * BUS_PERIOD);
+    #(COPY_WAIT);
     clear_status();
     expect_counts("after the trial");
     if (decoder_settings !== (bus_reset_done ? SETTINGS_RESET : programmed)) begin
@@ -1129,7 +1154,7 @@ module fec_regs_reset_tb;
     dec_pin_n = 1'b1;
     @(posedge hclk);
     #1 hresetn = 1'b1;
-    #(COPY_LIMIT);
+    #(COPY_WAIT);
     watch(SETTINGS_RESET, SETTINGS_RESET);
 
     // The reported bus reset case, then each reset at its minimum
@@ -1169,11 +1194,12 @@ module fec_regs_reset_tb;
     end
 
     $display("FIGURE bus_reset_settings_ns %0.1f (limit %0.1f)", worst_bus_reset_settings, BUS_RESET_SETTINGS_LIMIT);
+    $display("FIGURE write_settings_ns %0.1f (limit %0.1f)", worst_write_settings, SETTINGS_COPY_LIMIT);
     $display("FIGURE decoder_reset_settings_ns %0.1f (limit %0.1f at the shortest reset)", worst_decoder_reset_settings,
-             decoder_reset_limit(4 * DEC_PERIOD));
-    $display("FIGURE count_copy_ns %0.1f (limit %0.1f, reads every %0.1f ns)", worst_count_copy, COPY_LIMIT,
+             decoder_reset_limit(DECODER_RESET_MIN));
+    $display("FIGURE count_copy_ns %0.1f (limit %0.1f, reads every %0.1f ns)", worst_count_copy, COUNT_COPY_LIMIT,
              2 * BUS_PERIOD);
-    $display("FIGURE count_return_after_bus_reset_ns %0.1f (limit %0.1f)", worst_count_return, COPY_LIMIT);
+    $display("FIGURE count_return_after_bus_reset_ns %0.1f (limit %0.1f)", worst_count_return, COUNT_COPY_LIMIT);
     $display("FIGURE race_trials %0d bus, %0d counter, %0d in traffic, %0d bus trials with a decoder reset",
              bus_trials, count_trials, traffic_trials, trials_with_decoder_reset);
     finish_bench();

@@ -37,7 +37,24 @@ module fec_regs_tb;
 
   realtime dec_half = 5.0;
   localparam realtime HCLK_HALF = 12.5;
-  realtime copy_limit;
+
+  // LIMITS
+  // Set from the dec_clk period once the plusargs are read
+  realtime settings_copy_limit;        // interface, Registers
+  realtime count_copy_limit;           // interface, Counters and interrupt
+  realtime copy_wait;                  // both copies, then status and irq
+  realtime decoder_reset_min;          // interface, Resets
+  int      bus_reset_edges;            // interface, Resets
+
+  function automatic void set_limits();
+    realtime dec_period = 2 * dec_half;
+    realtime bus_period = 2 * HCLK_HALF;
+    settings_copy_limit = 12 * dec_period + 10 * bus_period;
+    count_copy_limit = 10 * dec_period + 12 * bus_period;
+    copy_wait = (settings_copy_limit > count_copy_limit ? settings_copy_limit : count_copy_limit) + 2 * bus_period;
+    decoder_reset_min = 4 * dec_period > 2 * bus_period ? 4 * dec_period : 2 * bus_period;
+    bus_reset_edges = 4 * dec_period > 4 * bus_period ? int'($ceil(4 * dec_period / bus_period)) : 4;
+  endfunction
 
   always #(HCLK_HALF) hclk = !hclk;
   initial begin
@@ -194,11 +211,11 @@ module fec_regs_tb;
     end
   end
 
-  realtime decoder_reset_time = 0;
-  always @(negedge dec_pin_n) decoder_reset_time = $realtime;
+  realtime decoder_release_time = 0;
+  always @(posedge dec_pin_n) decoder_release_time = $realtime;
 
   always @(posedge hclk) begin
-    if (hresetn && dec_rst_n && $realtime - decoder_reset_time > copy_limit + 100 && dut.copy[15:0] > dut.done_count)
+    if (hresetn && dec_rst_n && $realtime - decoder_release_time > count_copy_limit && dut.copy[15:0] > dut.done_count)
       fail("counter copy ahead of the counter");
   end
 
@@ -276,7 +293,7 @@ module fec_regs_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("dec_half=%f", dec_half)) $display("dec_clk half period %0.3f ns", dec_half);
     void'($urandom(seed));
-    copy_limit = 30 * 2 * dec_half + 6 * 2 * HCLK_HALF;
+    set_limits();
     #1;
     hresetn = 1'b0;
     dec_pin_n = 1'b0;
@@ -365,7 +382,7 @@ module fec_regs_tb;
       run_queue();
       expect_read(12'h028, {20'd0, threshold_stored(threshold_writes[i])}, $sformatf("DESC_THRESHOLD write %08x", threshold_writes[i]));
       expect_read(12'h02B, {20'd0, threshold_stored(threshold_writes[i])}, "DESC_THRESHOLD byte address");
-      #(copy_limit);
+      #(copy_wait);
       if (desc_threshold != threshold_stored(threshold_writes[i]))
         fail($sformatf("decoder threshold %0d after a write of %08x", desc_threshold, threshold_writes[i]));
     end
@@ -395,12 +412,12 @@ module fec_regs_tb;
       measure_count();
       repeat ($urandom_range(0, 13)) @(negedge dec_clk);
     end
-    $display("FIGURE settings_copy_ns %0.1f (limit %0.1f)", worst_copy, copy_limit);
-    $display("FIGURE threshold_copy_ns %0.1f (limit %0.1f)", worst_threshold, copy_limit);
-    $display("FIGURE counter_copy_ns %0.1f (limit %0.1f)", worst_count, copy_limit);
-    if (worst_threshold > copy_limit) fail("threshold copy slower than the specification");
-    if (worst_copy > copy_limit) fail("settings copy slower than the specification");
-    if (worst_count > copy_limit) fail("counter copy slower than the specification");
+    $display("FIGURE settings_copy_ns %0.1f (limit %0.1f)", worst_copy, settings_copy_limit);
+    $display("FIGURE threshold_copy_ns %0.1f (limit %0.1f)", worst_threshold, settings_copy_limit);
+    $display("FIGURE counter_copy_ns %0.1f (limit %0.1f)", worst_count, count_copy_limit);
+    if (worst_threshold > settings_copy_limit) fail("threshold copy slower than the specification");
+    if (worst_copy > settings_copy_limit) fail("settings copy slower than the specification");
+    if (worst_count > count_copy_limit) fail("counter copy slower than the specification");
 
     // Counters, status, interrupt and read clear
     write_word(12'h00C, 32'h0);
@@ -414,7 +431,7 @@ module fec_regs_tb;
     pulse_events(4'b1000, 5);
     last_format = 5'd3;
     last_iterations = 4'd6;
-    #(copy_limit);
+    #(copy_wait);
     if (!irq) fail("no interrupt");
     expect_read(12'h018, 32'd3, "FRAMES_DROPPED");
     expect_read(12'h01C, 32'd2, "DESC_ERRORS");
@@ -440,7 +457,7 @@ module fec_regs_tb;
           run_queue();
         end
       join
-      #(copy_limit);
+      #(copy_wait);
       read_word(12'h00C);
       run_queue();
       foreach (results[i]) status_sum += results[i];
@@ -454,7 +471,7 @@ module fec_regs_tb;
     write_word(12'h004, 32'h5);
     write_threshold(32'd2048);
     run_queue();
-    #(copy_limit);
+    #(copy_wait);
     read_word(12'h00C);
     run_queue();
     results.delete();
@@ -465,12 +482,12 @@ module fec_regs_tb;
         dec_pin_n = 1'b0;
         last_format = 5'd0;
         last_iterations = 4'd0;
-        repeat (4) @(negedge dec_clk);
+        #(decoder_reset_min);
         dec_pin_n = 1'b1;
       end
     join
     frame_done = 1'b0;
-    #(copy_limit + 100);
+    #(copy_wait + 100);
     if (iter_limit != 4'd5) fail("settings not restored after a decoder reset");
     if (desc_threshold != 12'd2048) fail("threshold not restored after a decoder reset");
     expect_read(12'h00C, 32'h0000_000F, "status after a decoder reset");
@@ -482,13 +499,13 @@ module fec_regs_tb;
     fork
       pulse_events(4'b0001, 30);
       begin
-        repeat (3) @(negedge hclk);
-        hresetn = 1'b0;
-        repeat (4) @(posedge hclk);
+        repeat (3) @(posedge hclk);
+        #1 hresetn = 1'b0;
+        repeat (bus_reset_edges) @(posedge hclk);
         #1 hresetn = 1'b1;
       end
     join
-    #(copy_limit);
+    #(copy_wait);
     if (iter_limit != 4'd8) fail("decoder did not receive the reset value");
     if (desc_threshold != 12'd384) fail("decoder did not receive the threshold's reset value");
     expect_read(12'h004, 32'h8, "CTRL after a bus reset");
@@ -498,13 +515,13 @@ module fec_regs_tb;
     // value until the bus leaves reset, then takes a write in the first cycle
     write_threshold(32'd1000);
     run_queue();
-    #(copy_limit);
+    #(copy_wait);
     if (desc_threshold != 12'd1000) fail("threshold 1000 not copied");
     @(posedge hclk);
     #1 hresetn = 1'b0;
     repeat (3) @(negedge dec_clk);
     dec_pin_n = 1'b0;
-    repeat (4) @(negedge dec_clk);
+    #(decoder_reset_min);
     dec_pin_n = 1'b1;
     repeat (200) begin
       @(posedge dec_clk);
@@ -514,7 +531,7 @@ module fec_regs_tb;
     #1 hresetn = 1'b1;
     write_threshold(32'd1000);
     run_queue();
-    #(copy_limit);
+    #(copy_wait);
     if (desc_threshold != 12'd1000) fail("threshold not copied after the bus left reset");
     expect_read(12'h014, {16'd0, dut.done_count}, "FRAMES_DONE after a bus reset");
 
@@ -534,12 +551,12 @@ module fec_regs_tb;
           repeat (5 + offset) @(negedge dec_clk);
           if (offset % 2) begin
             dec_pin_n = 1'b0;
-            repeat (4) @(negedge dec_clk);
+            #(decoder_reset_min);
             dec_pin_n = 1'b1;
           end else begin
             @(posedge hclk);
             hresetn = 1'b0;
-            repeat (4) @(posedge hclk);
+            repeat (bus_reset_edges) @(posedge hclk);
             #1 hresetn = 1'b1;
           end
         end
@@ -548,7 +565,7 @@ module fec_regs_tb;
       write_word(12'h008, 32'h105);
       write_threshold(32'd2048);
       run_queue();
-      #(copy_limit);
+      #(copy_wait);
       if (iter_limit != 4'd3 || {override_enable, override_format} != 6'h25 || desc_threshold != 12'd2048)
         fail($sformatf("settings stuck after reset at offset %0d", offset));
       if (dut.copy[15:0] != dut.done_count) fail($sformatf("counter copy stuck after reset at offset %0d", offset));
