@@ -32,12 +32,14 @@ module fec_regs_reset_tb;
 
   // RACE MODEL
   // A source register cleared by a reset is unknown this long either side of
-  // the edge, and the crossing's own reset arrives after the edge. On the
-  // decoder side an hclk edge is placed between the two.
+  // the edge, and the crossing's own reset arrives after the edge. An edge of
+  // the other clock is placed between the two, an hclk edge in every counter
+  // race and a dec_clk edge in two settings races of three.
   localparam realtime WINDOW = 0.2;
   localparam realtime FALL_SPREAD = 0.15;          // reset fall against the edge, either side
   localparam realtime BUS_CROSSING_LAG = 0.3;
   localparam realtime BUS_EDGE_LAG = 0.25;
+  localparam realtime DEC_EDGE_LAG = 0.15;
   localparam realtime DECODER_CROSSING_LAG = 0.45;
 
   // Edges drawn from in the sweeps, each at least one copy loop
@@ -124,10 +126,11 @@ module fec_regs_reset_tb;
   endfunction
 
   // CLOCKS
-  // A requested hclk edge stretches one low phase, and a slip lengthens one
-  // dec_clk low phase to move the clocks' phase. Both are noted, because a
-  // longer cycle adds to a latency measured in time.
+  // A requested edge stretches one low phase of its clock, and a slip
+  // lengthens one dec_clk low phase to move the clocks' phase. Each is noted,
+  // because a longer cycle adds to a latency measured in time.
   realtime bus_edge_target = 0;
+  realtime dec_edge_target = 0;
   realtime dec_slip = 0;
   realtime slip_times [$];
   realtime slip_amounts [$];
@@ -164,14 +167,20 @@ module fec_regs_reset_tb;
   end
 
   initial begin
+    realtime low;
     #(3.3);
     forever begin
       dec_clk = 1'b1;
       #(DEC_PERIOD / 2);
       dec_clk = 1'b0;
-      if (dec_slip > 0) note_slip(dec_slip);
-      #(DEC_PERIOD / 2 + dec_slip);
+      low = DEC_PERIOD / 2 + dec_slip;
       dec_slip = 0;
+      if (dec_edge_target >= $realtime + low && dec_edge_target < $realtime + low + DEC_PERIOD) begin
+        low = dec_edge_target - $realtime;
+        dec_edge_target = 0;
+      end
+      if (low > DEC_PERIOD / 2) note_slip(low - DEC_PERIOD / 2);
+      #(low);
     end
   end
 
@@ -635,6 +644,7 @@ module fec_regs_reset_tb;
   realtime worst_count_copy = 0;
   realtime worst_count_return = 0;
   int      trials_with_decoder_reset = 0;
+  int      trials_with_dec_edge = 0;
 
   // SETTINGS RACE
   // hresetn falls inside the window of an hclk edge at a random step of the
@@ -662,6 +672,14 @@ module fec_regs_reset_tb;
     with_decoder_reset = trial % 5 == 4;
     low_edges = with_decoder_reset ? $urandom_range(10, 16) : trial % 4 == 3 ? $urandom_range(5, 12) : BUS_RESET_EDGES;
     watch(programmed, SETTINGS_RESET);
+
+    // A dec_clk edge after the edge of the race and before the crossing's
+    // reset. An acknowledge raised with the load is captured there, and the
+    // decoder then takes a word that the reset may have mixed.
+    if (trial % 3 != 2) begin
+      dec_edge_target = edge_time + DEC_EDGE_LAG;
+      trials_with_dec_edge++;
+    end
 
     #(edge_time - WINDOW - $realtime);
     force_settings(settle(programmed, SETTINGS_RESET, unknown));
@@ -1202,6 +1220,8 @@ module fec_regs_reset_tb;
     $display("FIGURE count_return_after_bus_reset_ns %0.1f (limit %0.1f)", worst_count_return, COUNT_COPY_LIMIT);
     $display("FIGURE race_trials %0d bus, %0d counter, %0d in traffic, %0d bus trials with a decoder reset",
              bus_trials, count_trials, traffic_trials, trials_with_decoder_reset);
+    $display("FIGURE bus_race_dec_edges %0d bus trials with a dec_clk edge %0.2f ns after the load edge",
+             trials_with_dec_edge, DEC_EDGE_LAG);
     finish_bench();
   end
 
