@@ -174,6 +174,7 @@ unit-bad: $(UNIT_CORE_CASES)/written
 	$(call unit_bad,core_saturate_14,$(UNIT_RTL)/fec_core_pkg.sv,s/scaled = 4\x27d15;/scaled = 4\x27d14;/,ERROR cycle [0-9]+: frame [0-9] pass [0-9]+ bank,$(SKY130_RTL),$(UNIT_TB)/fec_core_tb.sv,fec_core_tb +frames=4 \
 	  +case0=$(UNIT_CORE_CASES)/o1 +case1=$(UNIT_CORE_CASES)/o2 +case2=$(UNIT_CORE_CASES)/o3 +case3=$(UNIT_CORE_CASES)/o4,^PASS fec_core_tb: 4 frames)
 	$(call unit_bad,cfg_cross_offer_in_bus_reset,$(UNIT_RTL)/fec_cfg_cross.sv,s/acknowledge <= 1\x27b0;/acknowledge <= 1\x27b1;/ if /acknowledge <= 1\x27b0;/ && $$seen++ == 0,copy after [0-9.]+ ns. bound,$(SKY130_RTL),$(UNIT_TB)/fec_cfg_cross_tb.sv,fec_cfg_cross_tb,$(UNIT_PASS))
+	$(call unit_bad,cfg_cross_acknowledge_with_load,$(UNIT_RTL)/fec_cfg_cross.sv,s/taken <= 1\x27b1;/taken <= 1\x27b1; acknowledge <= 1\x27b1;/ if /taken <= 1\x27b1;/ && $$seen++ == 1,bus race trial [0-9]+.*: decoder settings changed to .* while hresetn was low,$(SKY130_RTL),$(UNIT_TB)/fec_regs_reset_tb.sv,fec_regs_reset_tb,$(UNIT_PASS))
 	$(call unit_bad,power_up_start_edge,$(UNIT_RTL)/fec_outer_engine.sv,s/f2_valid && !pass_start \|->/f2_valid |->/,Time: 225000 .*u_outer\.even_metric_range,$(SKY130_RTL),$(UNIT_TB)/fec_power_up_tb.sv,fec_power_up_tb,$(UNIT_PASS))
 	$(call unit_bad,power_up_reset_edge,$(UNIT_RTL)/fec_outer_engine.sv,s/ disable iff \(!rst_n\)$$// if /^  even_metric_range:/,Time: 5000 .*u_outer\.even_metric_range,$(SKY130_RTL),$(UNIT_TB)/fec_power_up_tb.sv,fec_power_up_tb,$(UNIT_PASS))
 	@echo "unit-bad: every bench failed on its bad input, as it must"
