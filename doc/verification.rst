@@ -486,37 +486,56 @@ Unit benches
 
 The benches in ``tb/unit`` drive one unit through its own ports and check
 what the top-level testbench can't reach from the block's pins. ``make unit``
-runs the six of them on release 1.1's RTL and ``make eco-unit`` runs the
-register, descriptor and loader benches on release 1.2's patched copy
-(``eco/threshold_unit.patch``). Each has a target of its own and a CI step.
-A run passes only if the simulator exits 0, the bench prints its pass line
-and no error line appears. ``make unit-bad`` and ``make eco-unit-bad`` run
-each bench on a copy of one RTL file with a one-line edit, and every one of
-them must fail with its expected message. None of the benches only repeats
-the top-level bench, so none was dropped.
+runs the eight of them on ``rtl/``, each with a target of its own and a CI
+step. A run passes only if the simulator exits 0, the bench prints its pass
+line and no error line appears. ``make unit-bad`` runs each bench on a copy
+of one RTL file with a one-line edit (14 edits), and every one of them must
+fail with its expected message. None of the benches only repeats the
+top-level bench, so none was dropped.
 
 .. list-table::
    :header-rows: 1
 
    * - bench
      - checks beyond the top-level bench
-     - figures at 8708c46, seed 1
+     - figures, seed 1
    * - ``fec_descriptor_tb``
      - 347 random, clean, tied and extreme descriptors and overrides 0 to 31
-       against the correlation formula. In release 1.2 also thresholds at
-       and one above the best score, 0, 2,016, 2,017, 2,048 and 4,095, and a
-       change during the correlation
-     - decision 222 cycles after the eighth beat (587 trials in release 1.2)
+       against the correlation formula, and thresholds at and one above the
+       best score, 0, 2,016, 2,017, 2,048 and 4,095, and a change during the
+       correlation
+     - decision 222 cycles after the eighth beat (587 trials)
    * - ``fec_regs_tb``
-     - the decoder's copies in every cycle for mixed values, copy latencies,
-       resets at 48 offsets. In release 1.2 also each ``DESC_THRESHOLD``
-       bit, saturation and the copy while the bus is held in reset
-     - at 89e11ff, settings copy 255.8 ns and counter copy 299.2 ns (bench
-       limit 450 ns, looser than the interface's 370 ns and 400 ns)
+     - the decoder's copies in every cycle for mixed values, copy latencies
+       against the interface's figures, resets at 48 offsets, each
+       ``DESC_THRESHOLD`` bit, saturation and the copy while the bus is held
+       in reset
+     - settings copy 255.8 ns (370 ns), counter copy 299.2 ns (400 ns)
+   * - ``fec_regs_reset_tb``
+     - both copies under resets that meet a clock edge: the source registers
+       driven unknown for 0.2 ns either side of the edge (or settled at
+       random), the crossing's own reset arriving after it, and an edge of
+       the other clock in between in the counter races and in two of three
+       settings races. 1,000 settings races, 2,000 counter races, 300 resets
+       in traffic at the minimum length or up to twice it, each reset alone
+       and both together with an access in the first cycle after, and the
+       counts across a long bus reset read back to back. The decoder's
+       settings must never be unknown, mixed or changed while ``hresetn`` is
+       low, every count read must be one the decoder held within the copy
+       latency, and each status bit must be set once
+     - settings 128.9 ns after ``hresetn`` (165 ns), 237.4 ns after a write
+       (370 ns), 170.0 ns after ``dec_rst_n`` (255 ns); counter copy
+       324.2 ns (400 ns), counts back 149.0 ns after ``hresetn`` (400 ns),
+       all at 10 ns and 25 ns
+   * - ``fec_power_up_tb``
+     - the outer engine's checks from a chosen unreset state (valid bits set,
+       metrics out of range) across a stray lane clock edge in reset and
+       the first pass start
+     - two edits, one for each half of the checks' qualification, fail
    * - ``fec_loader_tb``
      - channel words bit for bit after saturation, the ``dmd_ready`` rules,
        cuts while a decision is pending
-     - 17 frames taken (18 in release 1.2), 10% of cycles gated
+     - 18 frames taken, 10% of cycles gated
    * - ``fec_out_packer_tb``
      - reads only in their slots and after their window, every format under
        random slots and stalls
@@ -527,35 +546,32 @@ the top-level bench, so none was dropped.
      - frame cycles 5,563 (format 2, limit 2) to 36,135 (format 11, limit 8)
    * - ``fec_cfg_cross_tb``
      - the settings copy behind the decoder reset synchronizer, at random
-       periods (``Th/Td`` from 0.5 to 40) and phases: the time from the rise
-       of ``dec_rst_n``, held for at least 4 Td and 2 Th, to the programmed
-       value against the zero-delay bound max(2 Td, 3 Th - tlow) + 6 Td +
-       4 Th of the plan, and with the bus held in reset the reset values
-       until ``hresetn`` rises and a value written in the first cycle after
-       it within max(0, 5 Td - g) + 3 Td + 4 Th, where g is the time from the
-       rise of ``dec_rst_n`` to that of ``hresetn``
-     - at 89e11ff, 21,000 trials with the bus running and 5,000 with it held
-       in reset, every one within its bound. 174.0 ns at 10 ns and 25 ns
-       (bound 185 ns at the shortest reset), the worst 194.4 Td at
-       ``Th/Td`` = 39, the least margin 0.04 Td in both parts
+       periods (``Th/Td`` from 0.5 to 40) and phases, against the plan's
+       zero-delay bounds: 9 Td + 8 Th after a write, max(2 Td, 3 Th - tlow)
+       + 6 Td + 4 Th after ``dec_rst_n`` (held for at least 4 Td and 2 Th),
+       and with the bus held in reset the reset values until ``hresetn``
+       rises and a value written in the first cycle after it within
+       max(0, 5 Td - g) + 3 Td + 4 Th, where g is the time from the rise of
+       ``dec_rst_n`` to that of ``hresetn``
+     - 21,000 trials with the bus running and 5,000 with it held in reset,
+       every one within its bound; 174.1 ns at 10 ns and 25 ns (185 ns at
+       the shortest reset), the worst 197.2 Td at ``Th/Td`` = 39
 
-``make unit`` took 18 s and ``make eco-unit`` 1 s (8708c46). The core
-bench's cases are written from the model into ``build/unit`` on each run.
+The figures are those of the benches as committed at 4c3d8f3. ``make unit``
+takes about 12 s. The core bench's cases are written from the model into
+``build/unit`` on each run.
 
-No committed bench checks the counter copy's figures at other clock
-periods, nor the settings copy after a write or after ``hresetn`` alone. We
-checked them at 89e11ff in simulations of each copy alone, at random periods
-(``Th/Td`` from 0.5 to 40) and phases, which are not committed. Over 1,500
-trials of the counter copy a count reached the copy within 0.973 of
+No committed bench checks the counter copy at clock periods other than 10 ns
+and 25 ns. We checked it at 89e11ff in a simulation of the copy alone, at
+random periods (``Th/Td`` from 0.5 to 40) and phases, which is not
+committed. Over 1,500 trials a count reached the copy within 0.973 of
 8 Td + 9 Th, the counts returned within 0.998 of 4 Td + 4 Th after
 ``hresetn`` rose and within 0.996 of max(2 Td, 3 Th - tlow) + 4 Td + 3 Th
 after ``dec_rst_n`` rose, each reset held for its minimum or up to three
-cycles more. In 1,000 trials of the settings copy a write arrived within
-0.985 of 9 Td + 8 Th and the reset values within 3 Td + 4 Th of the rise of
-``hresetn``. With ``hresetn`` held for only 2 ``dec_clk`` cycles and
+cycles more. With ``hresetn`` held for only 2 ``dec_clk`` cycles and
 ``Th/Td`` from 0.5 to 0.75, the counter copy's bus side took a snapshot from
 before the reset in 12 of 400 trials, and in none with 3 ``dec_clk``
-cycles.
+cycles, which is why the minimum is 4.
 
 Coverage
 --------
