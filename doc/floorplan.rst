@@ -252,6 +252,17 @@ pin. In this layout that is XB2's port 0. With a clock buffer after the leaf
 in its place, that pin came 0.13 ns after every register and set both the
 insertion and the skew (run 10).
 
+The builder roots each gated tree at its gate. The placer leaves the lanes'
+gates beside the controller that drives their enables, while each lane's
+registers spread over most of the band, so a lane's gate could stand 1.8 mm
+from the centre of its registers. Before the tree is built each lane's gate
+is moved to that centre and legalized (``flow/clock_tree.tcl``). Without that
+step one lane's gated tree was 10 levels deep, the whole tree 24 and the
+insertion 4.769 ns in the first layout of release 1.3. With all eleven gates
+moved, the loader's and packer's gates, whose registers are compact, came to
+share one leaf net 2.4 mm long whose slew the slew stage could not bring
+down, so those two stay where the placer puts them (run 15).
+
 Every level above the leaves is routed with the builder's rule, which
 doubles the spacing. In release 1.0 the trunk ran 2.3 mm down the 20 um
 margin west of CB0, and it and a branch round XB6 were over 0.43 ns of slew
@@ -267,8 +278,7 @@ insertion.
 The channel banks' unused port 1 has its clock tied low with its select held
 inactive, so those six pins are not on the tree.
 
-``flow/clock_report.tcl`` (``make clock-check``, and ``make
-eco-clock-check`` for release 1.2) reads the routed database with its
+``flow/clock_report.tcl`` (``make clock-check``) reads the routed database with its
 extracted parasitics at the slow corner. For ``dec_clk`` and for ``hclk`` it
 measures the arrival at every register clock pin, and for ``dec_clk`` at
 every SRAM clock pin, against the insertion and skew targets, and the offset

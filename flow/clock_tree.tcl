@@ -32,20 +32,19 @@ foreach inst [$block getInsts] {
 puts "clock_tree: [llength $::sram_clock_pins] SRAM clock pins held back from the tree"
 
 
-# CLOCK GATES AT THEIR REGISTERS
-# The tree builder roots each gated tree at its gate, and the placer leaves
-# the gates beside the controller that drives their enables, up to 1.8 mm
-# from the registers they clock. Each gate moves to the centre of its
-# registers, so its tree starts where its loads are.
+# LANE CLOCK GATES AT THEIR REGISTERS
+# The tree builder roots each gated tree at its gate. The placer leaves the
+# lanes' gates beside the controller that drives their enables, up to 1.8 mm
+# from the centre of their registers, which spread over most of the band.
+# Each lane's gate moves to that centre, so its tree starts where its loads
+# are. The loader's and packer's gates stay: their registers are compact,
+# and at the centre the two gates shared one long leaf net with the builder.
 set moved_gates 0
 foreach inst [$block getInsts] {
-  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+  if {![string match *dlclkp* [[$inst getMaster] getName]] || ![string match u_core.g_lane* [$inst getName]]} {
     continue
   }
   set gated_net [[$inst findITerm GCLK] getNet]
-  if {$gated_net eq "NULL"} {
-    continue
-  }
   set count 0
   set sum_x 0
   set sum_y 0
@@ -58,11 +57,8 @@ foreach inst [$block getInsts] {
     incr sum_x $x
     incr sum_y $y
   }
-  if {$count == 0} {
-    continue
-  }
   $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   incr moved_gates
 }
 detailed_placement
-puts "clock_tree: $moved_gates clock gates placed at the centre of their registers"
+puts "clock_tree: $moved_gates lane clock gates placed at the centre of their registers"
