@@ -4,69 +4,16 @@ Kanab-FEC integration notes
 The block is one hard macro, ``kanab_fec``, laid out flat on sky130_fd_sc_hd
 with fourteen ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. Its outline
 is a rectangle of 3,008.8 x 2,315.68 um (6.967 mm2, 1.30 : 1), and it holds
-145,651 placed cells in release 1.1 and 146,006 in release 1.2. The ports
-and registers are specified in ``interface.rst`` and the floorplan in
-``floorplan.rst``. Unless another source is named, the figures below come
-from the release run of release 1.1 (commit 385d218, run 11), which built the
-layout from a clean clone, and the section "Release 1.2" gives what differs
-in release 1.2. Release 1.0 (db5e925, run 09) had an outline of 2,880 x
-2,413.6 um and other pin places.
+134,173 placed cells besides the fill and tap cells. The ports and registers,
+among them ``DESC_THRESHOLD`` at 0x028, are specified in ``interface.rst`` and
+the floorplan in ``floorplan.rst``.
 
-Release 1.2
------------
-
-Release 1.2 (commit f92b459, release run 13) is release 1.1 with the
-descriptor threshold ECO (``runs/12_release_1_2_eco.rst``). Sign-off's
-frozen check found every start cell in its place but the three cells of the
-old compare, and the pins, their order and the outline unchanged, so the
-pin table below, the supply ends and the halo hold for both releases. For
-the chip these differ:
-
-- Registers. ``DESC_THRESHOLD`` at 0x028 (``interface.rst``); release 1.1
-  reads 0 there. Every bit of ``hwdata`` is now read, 26 of them through a
-  new input buffer, and the timing views find 115 of the 131 data inputs
-  reaching a check inside the block, against 89 in release 1.1.
-- Clock arrivals at the port registers, which the chip's tree must match:
-
-  .. list-table:: Mean clock arrival at the port registers, release 1.2
-     :header-rows: 1
-
-     * - clock
-       - ss, 1.60 V, 100 C
-       - tt, 1.80 V, 25 C
-       - ff, 1.95 V, -40 C
-     * - ``dec_clk``
-       - 4.09 ns
-       - 2.31 ns
-       - 1.58 ns
-     * - ``hclk``
-       - 1.08 ns
-       - 0.61 ns
-       - 0.41 ns
-
-  The ``hclk`` arrival is 0.19 ns later at ss than in release 1.1, because
-  the ECO's clock branch for the 12 new bus registers loads the register
-  file's clock root. The ``hclk`` port registers stand within 0.127 ns of
-  their mean at ss and the ``dec_clk`` ones within 0.141 ns (sign-off's
-  figures). The project's clock check, which measures the latest arrival at
-  ss from the port registers' own mean, gives 0.077 ns for the 73 ``hclk``
-  port registers and 0.028 ns for the 86 ``dec_clk`` ones (``make
-  eco-clock-check`` at 5587f54 on the layout of run 13).
-- Test. 25,570 flops in the same 16 chains: chain 0 holds 1,699 flops and
-  chain 15 (``hclk``) 241, so a pattern takes 1,699 ``dec_clk`` cycles and
-  241 ``hclk`` cycles to load. Sign-off's shift-mode setup slack is
-  2.950 ns at ss and the hold slack 0.122 ns at ff.
-- Supply. The pins and strap ends are unchanged. Sign-off's static drop at the
-  workload's 422.0 mW is 18.8 mV (1.04%) on ``VDD`` and 18.9 mV (1.05%) on
-  ``VSS``, at the same point as in release 1.1 (an estimate, see below), so
-  the chip's share in the table below stands.
-- Views. ``make eco-views`` builds release 1.2's views into
-  ``build/eco/views`` by the rules of the section "Views" below, and runs
-  the same read-backs: in the working build at f92b459, on the layout that the release run
-  rebuilt bit for bit, all 72 checks passed, and the hand-off constraints
-  gave sign-off's worst setup and hold in all six modes and corners, 48
-  figures with a largest gap of 0.04 ps (setup at tt). The IHP reference
-  report holds the synthesis of the patched RTL (``port.rst``).
+These notes describe release 1.3. Unless another source is named, the figures
+below come from its release run (run 15), which built the layout from a clean
+clone of commit 3cdd823 and signed it off. Releases 1.1 (385d218), 1.2
+(f92b459, an ECO on release 1.1's layout) and 1.2.1 (3e1a003, release 1.2's
+layout) stand at their commits, and their layouts have other pin places and
+clock arrivals.
 
 Pins
 ----
@@ -89,11 +36,11 @@ and east edges. The places below are in um from the southwest corner.
    * - ``dmd_*`` (51 pins)
      - west
      - met3
-     - y 1,305.9 to 1,586.1
+     - y 737.5 to 1,078.8
    * - ``fs_*`` (50 pins)
      - east
      - met3
-     - y 1,541.2 to 1,607.9
+     - y 1,407.9 to 1,607.9
    * - ``h*``, ``irq`` (97 pins)
      - south
      - met2
@@ -101,7 +48,7 @@ and east edges. The places below are in um from the southwest corner.
    * - ``scan_*``, ``test_mode`` (34 pins)
      - south
      - met2
-     - x 566.0 to 2,509.1, at the mouths of the south channels
+     - x 566.0 to 2,531.2, at the mouths of the south channels
    * - ``VDD``, ``VSS``
      - west and east
      - met5
@@ -123,7 +70,7 @@ see the same edge. Sign-off measured these mean arrivals on the extracted
 layout of the release run (figures ``clock_arrival_*``). They are the same
 in both modes.
 
-.. list-table:: Mean clock arrival at the port registers, release 1.1
+.. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
 
    * - clock
@@ -131,20 +78,23 @@ in both modes.
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``dec_clk``
-     - 4.09 ns
-     - 2.31 ns
-     - 1.57 ns
+     - 3.99 ns
+     - 2.24 ns
+     - 1.52 ns
    * - ``hclk``
-     - 0.89 ns
-     - 0.50 ns
-     - 0.35 ns
+     - 1.00 ns
+     - 0.55 ns
+     - 0.38 ns
 
-The ``dec_clk`` port registers stand at ss within 0.026 ns of their mean
-(``make clock-check``; sign-off's port skew is 0.140 ns). The latest arrival
-at any ``dec_clk`` sink is 4.111 ns at ss, against the specification's
-4.5 ns. The ``hclk`` arrival fell from 1.82 ns in release 1.0 to 0.89 ns,
-because the register file now stands beside its pins at the south end of
-the west strip.
+At ss the ``dec_clk`` port registers stand within 0.027 ns of their mean by
+``make clock-check`` (81 registers), and sign-off's port skew is 0.122 ns.
+For ``hclk`` the figures are 0.017 ns (73 registers) and 0.011 ns. The two
+checks take different sets of port registers (sign-off counts 200 for
+``dec_clk``), so their figures differ. The clock check also gives the latest
+arrival at any ``dec_clk`` sink, 3.990 ns at ss against the specification's
+4.5 ns, and 0.321 ns of skew over all sinks, SRAM clock pins included.
+``hclk`` reaches its latest sink at 1.027 ns, because the register file
+stands beside its pins at the south end of the west strip.
 
 The chip's logic outside the block may take the following part of the period
 in functional mode. For an input it runs from the clock edge at the mean
@@ -188,6 +138,10 @@ its path from the pin provides. The block was timed with a
 ``sky130_fd_sc_hd__buf_4`` driving each input, 10 fF on each output and a
 transition limit of 0.5 ns. A weaker driver or a heavier load uses margin that
 these figures do not show.
+
+Every bit of ``hwdata`` is read and needs the AHB budget, because
+``DESC_THRESHOLD`` takes bits 11:0 and saturates when any of bits 31:12 is
+set.
 
 Resets
 ------
@@ -248,23 +202,23 @@ Test
 ----
 
 The block has full scan in 16 chains, each within one clock domain, with
-25,534 flops in all. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+25,573 flops in all. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains of the release 1.1 layout
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - chains
      - clock
      - flops in each
-   * - 0, 4, 10
-     - ``dec_clk``
-     - 1,687
-   * - 1 to 3, 5 to 9, 11 to 14
+   * - 0, 3, 6, 9, 12
      - ``dec_clk``
      - 1,688
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``dec_clk``
+     - 1,689
    * - 15
      - ``hclk``
-     - 217
+     - 243
 
 The tester applies this protocol:
 
@@ -273,8 +227,8 @@ The tester applies this protocol:
 - ``dec_rst_n`` and ``hresetn`` are held high while shifting.
 - ``scan_en`` high shifts each chain by one bit on each rising edge of its
   clock. It also opens the eleven clock gates through their test enable.
-- Both clocks run at 25 MHz. A pattern takes 1,688 ``dec_clk`` cycles to
-  load, and 217 cycles are enough on ``hclk``.
+- Both clocks run at 25 MHz. A pattern takes 1,689 ``dec_clk`` cycles to
+  load, and 243 cycles are enough on ``hclk``.
 - In shift, ``scan_in`` and ``scan_out`` have 10 ns against the clock of
   their chain, and ``scan_en`` and ``test_mode`` have 10 ns against
   ``dec_clk``. The functional ports keep their functional budgets.
@@ -287,11 +241,11 @@ so it is known from reset on and toggles with the logic. The chip can leave
 it open.
 
 Sign-off timed the shift mode at all three corners in the release run
-(setup slack 7.702 ns at ss, hold slack 0.122 ns at ff). ``make scan-shift`` shifted a
-pattern through all 16 chains of the final netlist without delays, and the
-scan enable tree reaches all 25,545 scan enable pins of the flops and clock
-gates with a worst transition of 0.314 ns. We did not simulate capture, and
-the project makes no test patterns.
+(setup slack 7.493 ns at ss, hold slack 0.125 ns at ff). ``make scan-shift``
+shifted a pattern through all 16 chains of the final netlist without delays,
+and the scan enable tree reaches all 25,584 scan enable pins of the flops and
+clock gates with a worst transition of 0.299 ns. We did not simulate capture,
+and the project makes no test patterns.
 
 Supply
 ------
@@ -311,7 +265,7 @@ drops at its middle.
 
 The specification allows a static drop of 3% (54 mV) on each rail, and in a
 hierarchy the block's drop and the chip's drop add. Sign-off measured the
-drop inside the block at the workload's power of 421.6 mW (release run, an
+drop inside the block at the workload's power of 420.7 mW (release run, an
 estimate, see below):
 
 .. list-table:: Static IR drop and the chip's share
@@ -322,25 +276,25 @@ estimate, see below):
      - share of the 3%
      - left for the chip's grid
    * - ``VDD``
-     - 18.8 mV (1.04%)
-     - 35%
-     - 35.2 mV (1.96%)
+     - 18.3 mV (1.02%)
+     - 34%
+     - 35.7 mV (1.98%)
    * - ``VSS``
      - 18.9 mV (1.05%)
      - 35%
      - 35.1 mV (1.95%)
 
-The worst point is at XB3 in the south row. The chip's grid must keep its
-drop from the supply to the block's strap ends within the last column. At
-that power the block draws about 234 mA, an estimate for the same reason.
+The worst points are at XB3 in the south row (``VDD``) and at XB0 in the
+north row (``VSS``). The chip's grid must keep its drop from the supply to the
+block's strap ends within the last column. At that power the block draws
+about 234 mA, an estimate for the same reason.
 
 Keep-out and halo
 -----------------
 
-The block's wires run in the 20 um margin between its core and its edge,
-and the ``dec_clk`` input runs on met3 along the north edge. The chip's wires
-therefore reach each pin straight from outside on the pin's layer, and the
-chip's other shapes keep the layer's spacing from the block's outline.
+The block's wires run in the 20 um margin between its core and its edge, so
+the chip's wires reach each pin straight from outside on the pin's layer, and
+the chip's other shapes keep the layer's spacing from the block's outline.
 
 We recommend a halo of 25 um on the south edge and 20 um on the others, in
 which the chip places no cells and routes freely. It is sized for the densest
@@ -360,11 +314,11 @@ met1 there for its rails and pins.
      - met1 (0.34 um pitch) and met3 (0.68 um), 4.4 a um
      - 22.0 um
    * - west
-     - 51 pins on 280 um
+     - 51 pins on 341 um
      - met2 (0.46 um pitch) and met4 (0.92 um), 3.3 a um
      - 15.5 um
    * - east
-     - 50 pins on 67 um
+     - 50 pins on 200 um
      - met2 and met4
      - 15.2 um
 
@@ -372,8 +326,8 @@ Rounded up to 25 and 20 um, the halo also leaves room on the west and east
 for the met5 connections to the strap ends.
 
 The chip routes nothing over the block. The block's signal wires cover its
-whole area on met1 to met4 (7.39 m in the release run), and met5 carries its straps
-across the full width. A chip wire over the block would also load block
+whole area on met1 to met4 (7.29 m in the release run), and met5 carries its
+straps across the full width. A chip wire over the block would also load block
 wires beyond what the block's extraction included. The chip's met5 straps
 beside the block line up with the block's strap ends, since those ends are
 the block's only supply pins.
@@ -385,14 +339,15 @@ What the chip must add
   flow's fill step only copied the database, and its DRC run did not check
   density (release run). The chip's fill must cover the block's area and its
   density check must include it. Fill adds capacitance that the block's
-  extraction did not see, and the block's setup slack at ss is 0.363 ns
+  extraction did not see, and the block's setup slack at ss is 0.382 ns
   (release run), so the block must be extracted and timed again with its fill.
 - An antenna check at the edge. The block's antenna check (no net over a
-  rule in the release run) saw only the wires inside the block. A chip wire to an
-  input pin adds to the antenna ratio of the cell inputs behind that pin, and
-  only 14 of the 234 signal pin nets have a diode inside the block. The chip
-  must check each net that crosses the edge with the chip's wires included,
-  and add a diode on its side where a rule breaks.
+  rule in the release run) saw only the wires inside the block. A chip wire
+  to an input pin adds to the antenna ratio of the cell inputs behind that
+  pin, and none of the 234 signal pin nets has a diode inside the block (the
+  release run's final DEF). The chip must check each net that crosses the
+  edge with the chip's wires included, and add a diode on its side where a
+  rule breaks.
 - DRC and LVS inside the SRAMs. The block's DRC and LVS treated the SRAM as a
   black box, so the chip's checks of the merged layout are the first to look
   inside the fourteen macros.
@@ -407,13 +362,14 @@ OCV of the cells. These figures rest on it and are estimates:
 
 - Every timing path into or out of an SRAM, above all the half cycle from the
   falling edge to the bank's read register. In the release run the worst
-  hold at ss (0.346 ns) and at ff (0.124 ns, next to the worst of 0.122 ns)
-  ends at an SRAM data input of CB3, and XB7's ``addr1[2]`` has 0.358 ns of
-  transition, against a limit of 0.04 ns in the view that the 0.5 ns of the
-  constraints replaces. The worst setup path (+0.363 ns) lies between lane
-  registers and does not touch an SRAM.
+  hold at ss (0.409 ns) ends at XB6's ``addr1[7]``, and so does the worst hold
+  into an SRAM at ff (0.147 ns, against the worst of 0.125 ns on a scan
+  path). XB7's ``addr0[0]`` has 0.358 ns of transition at ss, against a limit
+  of 0.04 ns in the view that the 0.5 ns of the constraints replaces. The
+  worst setup path (+0.382 ns) lies between registers of lane 1's outer
+  engine and does not touch an SRAM.
 - The SRAM power, 6 mW for each macro (84 mW) by the specification. Sign-off
-  adds the view's 61.1 mW at the workload, so the 421.6 mW of the release
+  adds the view's 61.1 mW at the workload, so the 420.7 mW of the release
   run counts the macros twice (145.1 mW for the fourteen).
 - The static IR drop above, which uses that power.
 - The load of the SRAM clock pins on the tree, which enters the clock
@@ -425,7 +381,10 @@ Views
 ``make views`` builds every view from the routed layout into
 ``build/kanab_fec/views`` and then reads each one back. The SPEF views and
 the figures that the constraints are held to come from a sign-off run of the
-slack check on the same layout (``signoff run --only slack``).
+slack check on the same layout (``signoff run --only slack``). The release
+run does not build the views. They were built and checked with ``make views
+views-check`` in a working build at 3cdd823, whose final DEF and netlist have
+the SHA-256 of the release run's, and all 72 checks and read-backs passed.
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +413,9 @@ slack check on the same layout (``signoff run --only slack``).
        constraints, less the port driving cells, in one session for each
        corner, so that the fast view never takes slow figures
      - read into the timer as the only cell of a small top that links every
-       port. 89 of the 131 data inputs reach a check (the others are unread
-       or timed by a bound alone) and all 101 outputs are driven from a
-       block clock
+       port. 115 of the 131 data inputs reach a check (the others are
+       unread or timed by a bound alone) and all 101 outputs are driven from
+       a block clock
    * - netlist
      - ``kanab_fec.v``
      - the routed database, without fill, tap and decap cells. The antenna
@@ -486,11 +445,12 @@ the clock port, with the arrival at the reference register added (early for
 file for each mode and corner. A plain timer reads them with the netlist and
 SPEF, and the check holds its worst setup and hold slack to sign-off's for
 that mode and corner, and its worst slack from the inputs and to the outputs
-to that of the project's own constraints, within 0.5 ps. In the release run
-of release 1.1 (run 11) all 48 figures agreed, the largest gap being
-0.03 ps (setup at tt). ``make views-sdc-bad`` gives the slow functional file
-a setup uncertainty of 0.2 ns in place of 0.3 ns, and the comparison fails
-on it as it must.
+to that of the project's own constraints, within 0.5 ps. In the working
+build all 48 figures agreed in the six modes and corners, the largest gap
+being 0.075 ps (setup at tt). ``make views-sdc-bad`` gives the slow
+functional file a setup uncertainty of 0.2 ns in place of 0.3 ns. The
+comparison failed on it as it must in run 08, and it was not run on release
+1.3's views.
 
 Not checked:
 
@@ -500,7 +460,9 @@ Not checked:
   block.
 - The abstract's antenna figures, and density and DRC of the GDS beyond
   sign-off's own run on the same layout.
-- The IHP reference netlist is not laid out. Its worst slack of -1.88 ns is
+- The IHP reference netlist is not laid out. Its worst slack of -2.04 ns is
   synthesis's figure with ideal clocks and wires by fan-out, before any
   repair. Its estimate of a layout, with wires, tree and port buffers, meets
-  the 10 ns clock with 0.05 ns to spare.
+  the 10 ns clock with 0.13 ns to spare (``ihp_reference.rpt`` of the working
+  build, and the same figures in the release run's synthesis for the port
+  result).

@@ -8,6 +8,11 @@ build is kept as a synthesis reference for the design that shipped on that
 kit, and is never laid out. The steps and the tools that run them are listed
 in ``tools/README.rst``.
 
+This note describes release 1.3, whose figures come from its release run
+(run 15, a clean clone of commit 3cdd823). Releases 1.1 (385d218), 1.2
+(f92b459) and 1.2.1 (3e1a003) stand at their commits with their own port
+results.
+
 Both builds run the same synthesis script on ``constraints/func.sdc``. The
 clocks, uncertainties, the 5% OCV derate, the port budgets, the loads, the
 reset and crossing exceptions and the case analysis are the same text in
@@ -105,27 +110,27 @@ What differs from the reference
 Synthesis results
 -----------------
 
-.. list-table:: Synthesis at commit a61a452
+.. list-table:: Synthesis in the release run
    :header-rows: 1
 
    * - figure
      - sky130
      - IHP SG13G2
    * - cells
-     - 88,626
-     - 143,394
+     - 89,275
+     - 143,517
    * - registers
-     - 25,534
-     - 25,534
+     - 25,573
+     - 25,573
    * - area with the macros
-     - 5.111 mm2
-     - 4.473 mm2
+     - 5.114 mm2
+     - 4.479 mm2
    * - slack by the synthesis estimate
-     - 0.15 ns
-     - 0.05 ns
+     - 0.11 ns
+     - 0.13 ns
 
 Both syntheses keep every register by name and polarity, so the two
-netlists hold the same 25,534 registers.
+netlists hold the same 25,573 registers.
 
 Bit-identical output
 --------------------
@@ -169,9 +174,8 @@ netlists started from unknown values in four states.
 Results
 -------
 
-``make port-result`` in the release run of ``make signoff`` from a clean clone
-of release 1.1 (commit 385d218, ``runs/11``), which also synthesizes both
-netlists. Release 1.0 (db5e925, ``runs/09``) gave the same words.
+``make port-result`` in the release run, which synthesizes the IHP netlist
+and compares it with the synthesized sky130 netlist of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -189,24 +193,24 @@ netlists. Release 1.0 (db5e925, ``runs/09``) gave the same words.
      - 6,728
      - identical
    * - ``test=frames``
-     - 20,040
-     - 20,040
+     - 21,096
+     - 21,096
      - identical
    * - ``test=stalls``
      - 1,904
      - 1,904
      - identical
    * - ``test=bus``
-     - 0
-     - 0
+     - 264
+     - 264
      - identical
    * - ``test=dec_reset``
-     - 1,936
-     - 1,936
+     - 2,728
+     - 2,728
      - identical
    * - ``test=bus_reset``
-     - 704
-     - 704
+     - 1,496
+     - 1,496
      - identical
    * - ``test=both_resets``
      - 1,056
@@ -225,15 +229,16 @@ netlists. Release 1.0 (db5e925, ``runs/09``) gave the same words.
      - 1,904
      - identical
    * - ``test=dec_reset,seed=3,test_mode=1``
-     - 1,936
-     - 1,936
+     - 2,728
+     - 2,728
      - identical
 
 Every run ended in ``BENCH PASS`` on both netlists, and the check printed
-``PORT RESULT PASS`` for 37,552 identical words. The runs without words
-still compare their bus reads and ``irq``. With two runs at a time, each on
-two threads, and both syntheses, the target took 3 min 19 s at 1b5e228; its
-time in the release run was not taken apart from the other own checks.
+``PORT RESULT PASS`` for 41,248 identical words in 12 of 12 runs. The runs
+without words still compare their bus reads and ``irq``. The release run
+logs no time for the target. By the build's file times it ended 6 minutes
+after the reset check before it, with two runs at a time, each on two
+threads.
 
 The same target then inverts bit 0 of the first IHP word of
 ``test=workload`` and compares again, which must fail on that word alone
@@ -243,86 +248,8 @@ The same target then inverts bit 0 of the first IHP word of
       sky130 PORT WORD 37870 0000 084cad97
       ihp    PORT WORD 37870 0000 084cad96
     ...
-    36208 identical words in 11 of 12 runs
+    39904 identical words in 11 of 12 runs
     PORT RESULT FAIL
-
-Release 1.2
------------
-
-Release 1.2 is release 1.1 with the descriptor threshold ECO
-(``runs/12_release_1_2_eco.rst``). No constraint changed: both modes use
-``constraints/func.sdc`` and ``constraints/shift.sdc`` as released in 1.1,
-and the ECO's sign-off configuration names the same files, limits, corners
-and port figures. The IHP reference is synthesized again from the patched
-RTL (``make eco-synth-ihp``, with the release's own rules): 143,168 cells,
-25,570 registers and 4.48 mm2 with the macros, worst slack -1.80 ns with
-ideal clocks and fan-out wires and +0.09 ns by synthesis's estimate of a
-layout. ``make eco-port-result`` compares it with the ECO's final netlist,
-scan chains included, over the twelve runs of the patched bench, the
-threshold runs among them:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - words, sky130
-     - words, IHP
-     - result
-   * - ``test=workload``
-     - 1,344
-     - 1,344
-     - identical
-   * - ``test=formats``
-     - 6,728
-     - 6,728
-     - identical
-   * - ``test=frames``
-     - 21,096
-     - 21,096
-     - identical
-   * - ``test=stalls``
-     - 1,904
-     - 1,904
-     - identical
-   * - ``test=bus``
-     - 264
-     - 264
-     - identical
-   * - ``test=dec_reset``
-     - 2,200
-     - 2,200
-     - identical
-   * - ``test=bus_reset``
-     - 704
-     - 704
-     - identical
-   * - ``test=both_resets``
-     - 1,056
-     - 1,056
-     - identical
-   * - ``test=sweep_dec``
-     - 0
-     - 0
-     - identical
-   * - ``test=sweep_bus``
-     - 0
-     - 0
-     - identical
-   * - ``test=stalls,seed=2``
-     - 1,904
-     - 1,904
-     - identical
-   * - ``test=dec_reset,seed=3,test_mode=1``
-     - 2,200
-     - 2,200
-     - identical
-
-``PORT RESULT PASS`` for 39,400 identical words in 12 of 12 runs, in the
-release run of release 1.2 (``runs/13``). The ECO layout of 7526267 (run 12,
-run A, before the clock branch fix) gave the same words in the working
-build, where the target took 7 min 34 s with both syntheses. The threshold runs add words in ``frames``
-(the decoded threshold frames), ``bus`` (case 2 decoded at 502) and the two
-``dec_reset`` runs.
 
 What the comparison leaves out
 ------------------------------
@@ -334,4 +261,5 @@ What the comparison leaves out
   comparison can't show a difference there.
 - Runs start from unknown values, not from the random start states of
   sign-off's gate-level runs.
-- ``scan_en`` stays low, so the scan path is not compared.
+- Both netlists are taken from synthesis, before the flow puts the
+  registers on scan chains, so the scan path is not compared.
