@@ -204,19 +204,19 @@ Pins
    * - interface
      - edge
      - stretch
-     - placed at commit d57cb5c
+     - placed in release 1.3 (3cdd823)
    * - ``dec_clk``, ``dec_rst_n``
      - north, at the west corner
      - the 20 um margin over the west strip, where the clock trunk runs down
-     - x = 18.6 um
+     - x = 18.6 and 19.6 um
    * - demapper ``dmd_*``
      - west
      - the band, beside XB6
-     - y = 1,306 to 1,586 um
+     - y = 738 to 1,079 um
    * - frame store ``fs_*``
      - east
      - the band, beside XB7
-     - y = 1,541 to 1,608 um
+     - y = 1,408 to 1,608 um
    * - AHB-Lite ``h*``, ``irq``
      - south
      - under the west strip, west of CB3
@@ -224,7 +224,7 @@ Pins
    * - scan ``scan_*``, ``test_mode``
      - south
      - the mouths of the south channels
-     - x = 566 to 2,509 um
+     - x = 566 to 2,531 um
 
 The pin script closes every stretch of die edge that a macro covers, so that
 each pin faces a channel, the band or the strip. The bus pins stand in one

@@ -1062,8 +1062,8 @@ that one layout.
   the metric range check skips the pass start edge. The engine and lane take
   the decoder reset for the checks alone, and the synthesized netlist does
   not change.
-- Each clock gate is placed at the centre of its registers before the clock
-  tree is built (``floorplan.rst``).
+- Each lane's clock gate is placed at the centre of its registers before the
+  clock tree is built (``floorplan.rst``).
 
 Earlier releases stand at their commits: release 1.1 at 385d218, release 1.2
 at f92b459 and release 1.2.1 at 3e1a003. Release 1.2 was release 1.1's routed
