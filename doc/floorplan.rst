@@ -301,36 +301,34 @@ registers (0.796 ns from their mean) while ``dec_clk`` passes.
 
    * - figure
      - target
-     - release 1.0, db5e925
      - release 1.1, 385d218
+     - release 1.3, 3cdd823
    * - insertion, latest arrival
      - 4.5 ns
-     - 4.168 ns
      - 4.111 ns
+     - 3.990 ns
    * - skew over all sinks, SRAM pins included
      - 0.6 ns
-     - 0.448 ns (25,339 sinks)
      - 0.352 ns (25,339 sinks)
+     - 0.321 ns (25,352 sinks)
    * - ``dec_clk`` port registers from their mean arrival
      - 0.2 ns (2% of the period)
-     - 0.177 ns (68)
      - 0.026 ns (86)
+     - 0.027 ns (81)
    * - ``hclk`` insertion and skew
      - 4.5 ns, 0.6 ns
-     - not measured
      - 0.931 ns, 0.013 ns (217 sinks)
+     - 1.027 ns, 0.029 ns (243 sinks)
    * - ``hclk`` port registers from their mean
      - 0.5 ns
-     - not measured
      - 0.006 ns (61 registers)
+     - 0.017 ns (73 registers)
 
-The ``hclk`` figures of release 1.1 were first measured at commit 14cbc4c,
-on the layout that run 13 rebuilt bit for bit. The latest sinks are lane
-registers behind their clock gates
-(``u_core.g_lane[3].u_lane.u_outer.g_step[1].c1_label00[7]``), the earliest
-are CB3's read registers on the free clock, which stand in the channel
-beside their pins. Nine sinks in ten arrive between 3.90 and 4.00 ns. This
-leaves 0.39 ns of insertion and 0.25 ns of skew for the next change.
+Release 1.3's figures are from its release run (run 15). The latest sinks
+are lane registers behind their clock gates
+(``u_core.g_lane[3].u_lane.u_buffer.entries[30][35]``), the earliest are
+CB0's read registers on the free clock. This leaves 0.51 ns of insertion and
+0.28 ns of skew for the next change.
 
 The integration notes publish the mean arrival at the port registers, which
 the chip's tree must match.
