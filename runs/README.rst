@@ -190,6 +190,19 @@ Placement figures use ideal clocks and placement parasitics.
      - 146,006 placed
      - 6.967 mm2 die
 
+   * - `15 <15_release_1_3.rst>`_
+     - 3cdd823 (release 1.3)
+     - release 1.3 (threshold in the RTL, repaired copies), laid out anew,
+       clean clone, ``make signoff``: SIGNOFF PASS
+     - 0.00 (worst +0.382, sign-off)
+     - 0.00
+     - 1,500 tracks on 1,373 gcell edges over the adjusted capacity, none
+       short of tracks (3.0% of the die above 100%); cleared by detailed
+       routing
+     - 0
+     - 134,173 placed
+     - 6.967 mm2 die
+
 Placed hold figures are the unrepaired ones, since hold is repaired after
 the clock tree. The trial global route at commit 9198126 overflowed
 (GRT-0116, 12,459 gcell edges, worst 281% at (2401, 1476) um at the mouth of
@@ -306,3 +319,7 @@ Sign-off runs
        check passes on both layouts (``hclk`` included), both layouts equal
        to run 13 by SHA-256, 6,814 s; seed 2 draw 29 of 30, threshold
        mutants 8 of 8 (runs/14)
+   * - 3cdd823 (release 1.3)
+     - ``make signoff`` from a clean clone; layouts B and C before it (runs/15)
+     - SIGNOFF PASS, 29 checks, every own check passes, 3,823 s; on C
+       electrical had failed on four clock pins (runs/15)
