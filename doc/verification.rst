@@ -600,6 +600,9 @@ draws 30 mutants over all modules (bar 26) and 20 in control logic (bar 14).
    * - 2401a53 (case 29 added)
      - 27 of 30
      - 16 of 20
+   * - 3cdd823 (release 1.3, run 15)
+     - 27 of 30
+     - 16 of 20
 
 In both runs mutants 31 (a stuck condition of the loader's ``word_count``)
 and 99 (lane 0's window buffer with ``pair_mode`` stuck at 1) were proved
@@ -620,6 +623,20 @@ comes out one lower after every step in range with a negative a-priori value.
 It survived at ed05c2a, because none of cases 0 to 28 has a decision that
 this moves across zero. Case 29 was chosen for it, and the ``formats`` run
 now fails on words 7 and 13 of that frame at limit 2.
+
+In release 1.3 the draw fell on the same places under other numbers, with
+0, 31 and 99 again proved equivalent, 111 (a stuck ``walk_begun`` in the
+controller) proved equivalent as well, and 11 and 105 set aside. Its
+survivors are 16, 18, 90, 93, 96 and 97, the six below, and 14, a mutant of
+the new settings copy: its bus side raises the acknowledge on the edge that
+loads ``held``. In a zero-delay bench that only makes the copy one ``hclk``
+cycle faster, which no rule of the interface forbids, so the top-level bench
+cannot fail it. What the separation between load and offer prevents is a
+reset that clears the settings inside the window of the load edge and
+reaches the acknowledge after it; ``fec_regs_reset_tb`` models that order,
+with a ``dec_clk`` edge between the load edge and the late reset, and fails
+on this mutant in 96 of its 667 such races (``make unit-bad``,
+``cfg_cross_acknowledge_with_load``).
 
 The survivors change nothing at the ports, for these reasons:
 
