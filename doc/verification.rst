@@ -711,10 +711,11 @@ Release 1.2: descriptor threshold
 Release 1.2 makes the acceptance bound of the descriptor decision a register,
 ``DESC_THRESHOLD`` at 0x028 (reset 384, field [11:0], any of bits 31:12 in a
 write stores 4,095). A descriptor is corrupt when its largest correlation is
-below the field. The testbench change stands in
-``eco/threshold_bench.patch`` and is applied with the RTL patch by
-``make eco-source``, so the bench of release 1.1 in ``tb/`` and its case
-files stay as released.
+below the field. Since release 1.3 the register, the compare and the bench's
+threshold runs stand in ``rtl/`` and ``tb/``, and ``make function``, ``make
+threshold-mutants`` and ``make unit`` run on them. The results below were
+made for release 1.2, where the same changes stood as patches in ``eco/``
+and the ``make eco-*`` targets of 3e1a003 applied them to a copy.
 
 Model and threshold files
 ~~~~~~~~~~~~~~~~~~~~~~~~~
