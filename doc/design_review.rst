@@ -312,7 +312,7 @@ was written.
        included.
      - low
      - An unsigned field [11:0]. A write with any of bits 31:12 set stores
-       4,095, as ``ITER_LIMIT`` saturates.
+       4,095.
      - The testbench's writes of 0, 2,048, 4,095 and a value with upper bits
        set, checked against the model (``test=bus`` and ``test=frames``),
        passing on the patched RTL and the ECO netlist in ``runs/13``.
@@ -366,7 +366,10 @@ Review of release 1.2 as landed
        earliest. The frame is judged with the programmed values when
        max(3 Td, 3 Th - tlow) + 8 Td + 3 Th <= 232 Td, which holds for
        ``hclk`` periods up to 38 ``dec_clk`` periods. The 50 and 49 cycles
-       were the bench's own window and allowance.
+       were the bench's own window and allowance. With the repaired copies of
+       release 1.3 the bound is max(3 Td, 4 Th - tlow) + 8 Td + 5 Th, 26
+       cycles at 10 ns and 25 ns, and the condition holds up to 32
+       ``dec_clk`` periods (R20).
      - ``test=dec_reset`` (patched bench): the frame offered across the
        reset is asserted to be taken on the first edge with ``dmd_ready``
        high, the fourth after the release (``FIGURE
