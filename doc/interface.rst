@@ -266,7 +266,7 @@ Registers
      - RW
      - 0x00000180 (384)
      - [11:0] acceptance bound of the descriptor decision, unsigned
-       (release 1.2)
+       (since release 1.2)
 
 Unused bits read 0. In release 1.1 offset 0x028 is unused and reads 0.
 

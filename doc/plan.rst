@@ -769,7 +769,7 @@ Frame handling
   ``S[f] = sum over i of (d_f[i] ? -v[i] : v[i])``, the lowest ``f`` on a tie.
   If the largest ``S[f]`` is below the acceptance bound the descriptor is
   corrupt, and the frame is counted as a descriptor error and dropped. The
-  bound is 384 in release 1.1. In release 1.2 it is ``DESC_THRESHOLD``
+  bound is 384 in release 1.1. Since release 1.2 it is ``DESC_THRESHOLD``
   (unsigned, 0 to 4,095, reset 384), and a largest ``S[f]`` equal to it is
   accepted. Since ``S[f]`` lies between -2,048 and 2,048, a bound of 0
   accepts every descriptor whose best correlation is not negative, and any
