@@ -188,7 +188,13 @@ Not run in the release run, and where they ran instead:
 - The hand-off views, ``make views views-check`` in the working build on
   layout D (same SHA-256): 72 checks pass, the constraints' worst setup and
   hold equal sign-off's in 12 of 12 mode and corner pairs within 0.075 ps.
-- The equivalence check and CI (@CIREC@).
+- CI, ``.ci/run`` in a clean clone of 5d58da5 (release 1.3's RTL, flow and
+  benches with later documents), alone on the machine: exit 0 in 1,557 s,
+  28 steps passing, among them the equivalence check (EQUIVALENT in 49 s),
+  its second bad input (reported different in 189 s), the layout's
+  constraint, macro, grid, routing and slack checks, 8 of 8 threshold
+  mutants, both lane mutant proofs and the eight unit benches with their
+  14 bad inputs. Its layout has the release run's SHA-256.
 - ``make equivalence-bad`` on layout D in the working build: no answer after
   more than 840 s of its 1,200 s budget (exit 2), still a listed miss.
 - The second mutant draw (seed 2) was not run on release 1.3.

@@ -52,14 +52,14 @@ Figures through the SRAM rest on its typical-only model and are estimates.
 | router violations, DRC, LVS, slew, capacitance | 0 | 0 router violations; DRC and LVS pass (SRAM a black box); no pin over 0.40 ns of slew at the flow's extraction after the slew stage, electrical passes at sign-off's | the same | sign-off |
 | full scan, 16 chains | every flop | 25,573 flops, 243 to 1,689 a chain; shift simulation passes | 25,570 flops | `make scan-shift` |
 | no unknown control output after reset | four-state | passes on the RTL and the final netlist | passes | `make reset-x` |
-| equivalence of the final netlist and the RTL | proved | @EQ@ | EQUIVALENT in 56 s | `make equivalence` |
+| equivalence of the final netlist and the RTL | proved | EQUIVALENT in 49 s in CI's clean clone of 5d58da5 (same netlist as the release run), from any power-up with registers matched freely and `scan_en` at 0; a bad input (the output buffer of `fs_valid` made an inverter) is reported different in 189 s | EQUIVALENT in 56 s | `make equivalence` |
 | IHP SG13G2 reference synthesis | fourteen 2P macros | 143,517 cells, 25,573 registers, 4.48 mm2 with the macros; worst slack -2.04 ns with ideal clocks and fan-out wires, +0.13 ns by synthesis's layout estimate (working build, same RTL) | 143,168 cells | `make views` (`ihp_reference.rpt`) |
 | bit-identical output, IHP and sky130 netlists | all workloads | 12 of 12 runs, 41,248 identical words; one changed IHP word fails the comparison, as it must | 40,720 words | `make port-result` |
 | a frame in the first cycle after `dec_rst_n` judged with the programmed settings | copy at most 232 `dec_clk` cycles after the rise (`hclk` period up to 32 `dec_clk` periods) | at most 26 cycles by the plan's bound at 10 ns and 25 ns; first beat on the 4th edge (bench), decision on the 234th; the bench's frames on both sides of 384 pass on the RTL and the final netlist; the copy measured at 174 ns in the unit bench (185 ns bound in zero delay) | at most 19 cycles | `plan.rst`; sign-off (bench, gatesim); `make unit-cfg-cross` |
 | copies under a reset that meets a clock edge | no mixed or stale word offered | `fec_regs_reset_tb`: 1,000 settings and 2,000 counter races, 300 resets in traffic, every check passes; it fails on release 1.2's RTL | (not tested) | `make unit-regs-reset` |
 | hand-off views | every view built and read back | GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode and corner; 72 checks and read-backs pass, the SDC's worst setup and hold in a plain timer equal sign-off's in 12 of 12 mode and corner pairs (largest gap 0.08 ps), and 115 of 131 data inputs reach a check in the timing views (working build, same layout) | 72 checks | `make views` |
 | coverage | 90% of lines and branches | 100% of lines (1,386) and branches (517), one exclusion | 100%, 100% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 16 of 20; 8 of 8 hand-written threshold mutants are caught (@THR@) | 28 of 30, 16 of 20 | sign-off; `make threshold-mutants`, `make lane-mutant-proofs`, `make unit-regs-reset` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 16 of 20; 8 of 8 hand-written threshold mutants are caught (CI at 5d58da5) | 28 of 30, 16 of 20 | sign-off; `make threshold-mutants`, `make lane-mutant-proofs`, `make unit-regs-reset` |
 
 ## Building and testing
 
@@ -90,7 +90,7 @@ a bad input, where it must fail. A step whose name stands in
 leaves out sign-off's DRC, LVS, antenna, IR, power, electrical, clocks,
 crossings, structure, gate-level simulation, rtl and equiv checks, the scan
 shift and reset simulations and the hand-off views; `make signoff` and `make
-views` run those. @CITIME@ Other targets:
+views` run those. A clean clone of 5d58da5 ran `.ci/run` with exit 0 in 1,557 s (26 minutes) alone on the machine, all 28 steps passing; the two lanes let the source checks, unit benches and proofs run beside the layout, which takes most of that time. Other targets:
 
 | target | what it does |
 |---|---|
