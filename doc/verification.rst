@@ -400,15 +400,24 @@ The runs are the ``plusargs`` entries of ``design.json``. Each takes
    * - ``test=dec_reset``
      - ``dec_rst_n`` at three random points of two-frame traffic (formats 1
        and 5) with gaps and stalls, the next frame offered from before the
-       release; then in a quiet state with three counters not 0. The run with
-       seed 3 has ``test_mode`` high
+       release; then in a quiet state with three counters not 0. Once a
+       frame has been judged with the copy that followed the quiet reset,
+       writes of ``ITER_LIMIT`` (2), ``OVERRIDE`` (format 13) and
+       ``DESC_THRESHOLD`` (1,985) must each take effect on the next frame,
+       offered after the bench's copy allowance. The run with seed 3 has
+       ``test_mode`` high
    * - ``test=bus_reset``
      - a dropped frame, then ``hresetn`` during a format 1 load with a write on
        the first edge after the release, and in a read's wait state during
        the output of a format 6 frame. ``irq`` and ``IRQ_STATUS`` are checked
        after the output, when ``DROPPED`` can only come from the copy's return
        to its count, and again after ``hresetn`` in a quiet state. The decoder
-       takes the reset values after the copy latency
+       takes the reset values after the copy latency. At the end, counts
+       made before and during a 5.3 us bus reset (frames cut in their
+       descriptors and dropped formats 14 and 23) are read back to back from
+       the first edge after it: ``PARTIAL_FRAMES`` must read 0 and then 16,
+       ``LAST_FORMAT`` 0 and then 0x817, and each ``IRQ_STATUS`` bit must be
+       set once
    * - ``test=both_resets``
      - both resets together at two random points, each for its minimum time,
        with a write on the first ``hclk`` edge and a frame offered at once
