@@ -321,22 +321,17 @@ was written.
        resends the register, so a frame that starts in the first cycle after
        the reset might be judged against 384.
      - none (not a fault as planned)
-     - No change. After ``dec_rst_n`` rises the copy takes the registers at
-       most max(3 Td, 3 Th - tlow) + 8 Td + 3 Th later, 19 ``dec_clk``
-       cycles at 10 ns and 25 ns, and a frame offered in the first cycle
-       after the rise is decided on the 234th ``dec_clk`` edge at the
-       earliest (``plan.rst``, "Settings copy"). Corrected in release
-       1.2.1: this row first gave the specification's bound after a write
-       (30 ``dec_clk`` plus 6 ``hclk`` cycles) as the copy latency and an
-       estimate of about 230 cycles for the decision, and the pending row
-       of the threshold mutants took the bench's 50-cycle window for the
-       earliest decision (R14).
+     - No change. The copy takes the registers before the earliest
+       decision on a frame offered in the first cycle after the reset,
+       for ``hclk`` periods up to the bound that ``plan.rst`` derives
+       ("Settings copy") and ``interface.rst`` states (Resets). R14 gives
+       the figures.
      - The testbench's non-default threshold across each reset alone, with a
        frame and an AHB access in the first cycle after it ends
-       (``test=dec_reset``, ``test=bus_reset``), on the patched RTL and the
-       ECO netlist in ``runs/13`` and ``runs/14``; in release 1.2.1 the
-       frame's beats are asserted back to back from the first cycle with
-       ``dmd_ready`` high (R14).
+       (``test=dec_reset``, ``test=bus_reset``), the frame's beats asserted
+       back to back from the first cycle with ``dmd_ready`` high (R14). They
+       pass on release 1.3's RTL and final netlist in ``runs/15``, and passed
+       on the patched RTL and the ECO netlist in ``runs/13`` and ``runs/14``.
 
 Review of release 1.2 as landed
 -------------------------------
@@ -363,13 +358,13 @@ Review of release 1.2 as landed
        "Settings copy") and stated in ``interface.rst`` (Resets). The
        decision is registered 223 edges after the edge that accepts the
        eighth beat, the 234th edge after the rise of ``dec_rst_n`` at the
-       earliest. The frame is judged with the programmed values when
-       max(3 Td, 3 Th - tlow) + 8 Td + 3 Th <= 232 Td, which holds for
-       ``hclk`` periods up to 38 ``dec_clk`` periods. The 50 and 49 cycles
-       were the bench's own window and allowance. With the repaired copies of
-       release 1.3 the bound is max(3 Td, 4 Th - tlow) + 8 Td + 5 Th, 26
-       cycles at 10 ns and 25 ns, and the condition holds up to 32
-       ``dec_clk`` periods (R20).
+       earliest. The copy takes the registers at most
+       max(3 Td, 4 Th - tlow) + 8 Td + 5 Th after the rise, 26 cycles at
+       10 ns and 25 ns, so the frame is judged with the programmed values
+       for ``hclk`` periods up to 32 ``dec_clk`` periods. Release 1.2's
+       copy took at most max(3 Td, 3 Th - tlow) + 8 Td + 3 Th, 19 cycles,
+       and allowed up to 38 periods. The 50 and 49 cycles were the bench's
+       own window and allowance.
      - ``test=dec_reset`` (patched bench): the frame offered across the
        reset is asserted to be taken on the first edge with ``dmd_ready``
        high, the fourth after the release (``FIGURE
@@ -483,11 +478,16 @@ Review of the copies' resets
        and in the counter copy the bus side can sample ``held`` while the
        decoder loads it again.
      - medium
-     - Each reset lasts at least two cycles of the other clock as well:
+     - Each reset also lasts long enough for the other side to react:
        ``dec_rst_n`` 4 ``dec_clk`` and 2 ``hclk`` cycles, ``hresetn`` 4
-       ``hclk`` and 2 ``dec_clk`` cycles (``interface.rst``, Resets), so
-       each side sees the other's level change.
+       ``hclk`` and 4 ``dec_clk`` cycles (``interface.rst``, Resets). The
+       bus side then sees the request fall, and the decoder drops its
+       request before the bus side samples it after ``hresetn`` rises
+       (``plan.rst``, "Settings copy" and "Counter copy").
      - ``fec_cfg_cross_tb`` draws the decoder reset from the new minimum
        (26,000 trials at ``hclk`` periods of 0.5 to 40 ``dec_clk`` periods).
-       No bench runs the counter copy at such ratios.
+       No bench runs the counter copy at such ratios. A simulation of the
+       counter copy alone, not committed, took a snapshot from before the
+       reset with ``hresetn`` held for 2 ``dec_clk`` cycles and none with 3
+       (``verification.rst``, "Unit benches").
 
